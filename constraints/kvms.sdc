@@ -76,11 +76,12 @@ if {$mode eq "func"} {
     set_output_delay {*}$outside -max 470 [concat $sequencer_outputs $core_outputs]
     set_output_delay {*}$outside -min 0 [concat $sequencer_outputs $core_outputs]
 
-    # The scan ports are idle in functional operation. They keep the
-    # sequencer's budget so that the chain ends stay timed.
-    set_input_delay {*}$outside -max 470 $scan_inputs
+    # The scan ports are held by the tester in functional operation. They
+    # keep the 20% of the period outside that the tester has in shift mode,
+    # so that the chain ends on the west edge can reach the far banks.
+    set_input_delay {*}$outside -max 235 $scan_inputs
     set_input_delay {*}$outside -min 0 $scan_inputs
-    set_output_delay {*}$outside -max 470 $scan_outputs
+    set_output_delay {*}$outside -max 235 $scan_outputs
     set_output_delay {*}$outside -min 0 $scan_outputs
 } else {
     # The tester drives and samples every port at scan_clk with 20% of the
@@ -99,16 +100,16 @@ set_input_delay {*}$outside -max 470 [get_ports {test_mode scan_en}]
 set_input_delay {*}$outside -min 0 [get_ports {test_mode scan_en}]
 
 # reset
-# kv_rst_n is asynchronous, and a fall up to 470 ps after an edge must act at
-# the next one. It clears the reset synchronizer and, through its output, pulls
-# desc_ready and wr_ready low at once, so that no beat is taken at an edge where
-# the registers behind the ports reset. The bound leaves the rest of the cycle
-# to that path, the ports' own outside delay included.
+# In functional mode kv_rst_n is asynchronous and reaches only the reset
+# synchronizer's first two stages, whose output two more stages bring onto the
+# clock. Its fall and its rise are both synchronized there, so a bound of one
+# period only keeps the net short. In shift mode the tester drives it through
+# the bypass to every register.
 if {$mode eq "func"} {
-    set reset_outside 470
+    set reset_outside 0
 } else {
     set reset_outside 2000
 }
 set_max_delay [expr {$period - $reset_outside}] -ignore_clock_latency -from [get_ports kv_rst_n]
-# The release is synchronized, so no hold check applies to kv_rst_n.
+# The release is synchronized as well, so no hold check applies to kv_rst_n.
 set_false_path -hold -from [get_ports kv_rst_n]

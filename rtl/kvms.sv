@@ -104,6 +104,7 @@ module kvms
   logic                    enable_write;
   logic [7:0]              register_data;
   logic                    credits_home;
+  logic                    credits_unset;
   logic [NUM_CORES-1:0]    core_enable;
   logic                    line_flip_write;
   logic [FLIP_BITS:0]      line_flip;
@@ -202,6 +203,7 @@ module kvms
     .enable_write    (enable_write),
     .register_data   (register_data),
     .credits_home    (credits_home),
+    .credits_unset   (credits_unset),
     .core_enable     (core_enable),
     .line_flip_write (line_flip_write),
     .line_flip       (line_flip),
@@ -331,6 +333,7 @@ module kvms
     .enable_write  (enable_write),
     .register_data (register_data),
     .credits_home  (credits_home),
+    .credits_unset (credits_unset),
     .core_enable   (core_enable),
     .core_credit   (core_credit),
     .credits_ok    (credits_ok),

@@ -39,6 +39,7 @@ module kvms_desc_if
   output logic                  enable_write,
   output logic [7:0]            register_data,
   input  logic                  credits_home,
+  input  logic                  credits_unset,
   input  logic [7:0]            core_enable,
   output logic                  line_flip_write,
   output logic [FLIP_BITS:0]    line_flip,
@@ -99,8 +100,8 @@ module kvms_desc_if
   logic                   error_clear;
   logic                   error_set;
 
-  // Ready at the pin. The synchronizer output clears it at once when reset
-  // falls between edges, so no beat is taken at the edge that resets us.
+  // Ready at the pin. The reset clears it in the cycle before the registers
+  // reset, so no beat is taken at the edge that resets us.
   assign desc_ready = ready && rst_n;
   assign accept = desc_valid && desc_ready;
 
@@ -189,8 +190,10 @@ module kvms_desc_if
     if (head_fence) begin
       head_allowed = fence_ready;
     end
+    // While credit_init is 0 no enabled core can have been sent a line, so
+    // the first write may load the counters under a gather that waits for it.
     if (head_register && register_address == REG_CREDIT_INIT) begin
-      head_allowed = idle && credits_home;
+      head_allowed = (idle || credits_unset) && credits_home;
     end
     if (head_register && register_address == REG_CORE_ENABLE && adds_cores) begin
       head_allowed = idle;

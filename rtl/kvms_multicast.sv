@@ -13,6 +13,7 @@ module kvms_multicast
   input  logic                                  enable_write,
   input  logic [7:0]                            register_data,
   output logic                                  credits_home,
+  output logic                                  credits_unset,
   output logic [NUM_CORES-1:0]                  core_enable,
 
   input  logic [NUM_CORES-1:0]                  core_credit,
@@ -105,6 +106,7 @@ module kvms_multicast
   end
 
   assign credits_ok = &(has_credit | ~core_enable);
+  assign credits_unset = credit_init == '0;
 
   // Every credit is home when every enabled counter is full and no returned
   // credit is still in the two registers, or arriving at the pins.

@@ -1,4 +1,7 @@
-// Reset synchronizer: asynchronous assertion, release after two clk edges
+// Reset synchronizer. The first two stages take kv_rst_n asynchronously and
+// stretch any fall until two edges after the rise. Two plain stages behind
+// them bring the assertion onto the clock too, so the rest of the block sees
+// a reset that falls and rises only just after an edge.
 module kvms_reset_sync (
   input  logic clk,
   input  logic test_mode,
@@ -8,6 +11,8 @@ module kvms_reset_sync (
 
   logic stage0_n;
   logic stage1;
+  logic stage2;
+  logic stage3;
 
   // The kit's asynchronous flop has only an inverted output. We reset the
   // first stage and set the second, so the second stage's QN is the released
@@ -28,7 +33,13 @@ module kvms_reset_sync (
     .QN     (stage1)
   );
 
+  // assertion synchronizer
+  always_ff @(posedge clk) begin
+    stage2 <= stage1;
+    stage3 <= stage2;
+  end
+
   // test bypass
-  assign rst_n = test_mode ? async_rst_n : stage1;
+  assign rst_n = test_mode ? async_rst_n : stage3;
 
 endmodule

@@ -181,17 +181,17 @@ module x_reset_tb;
     return {239'd0, beats - 5'd1, line, frame, bank};
   endfunction
 
-  // Reset as the interface gives it: the fall within 470 ps after an edge,
-  // low for four cycles, then released between edges.
+  // Reset as the interface gives it: a fall between edges that acts at the
+  // third edge after it, low for four cycles, then released between edges.
   task automatic apply_reset(input string name);
     @(posedge kv_clk);
     #(INPUT_DELAY);
     kv_rst_n = 1'b0;
-    @(posedge kv_clk);
+    repeat (3) @(posedge kv_clk);
     #1;
     checking = 1'b1;
     begin_window({name, " reset"});
-    wait_cycles(3);
+    wait_cycles(1);
     #(PERIOD / 2);
     kv_rst_n = 1'b1;
     begin_window({name, " clear"});

@@ -21,7 +21,8 @@ name = "shift"
 sdc = ["constraints/kvms.sdc"]
 
 # ports the specification's budgets leave out: sequencer outputs at the
-# descriptor link's budget, scan and test ports at the sequencer's
+# descriptor link's budget, scan ports at the tester's 20% of the period and
+# test_mode at the sequencer's
 [[timing.port]]
 name = "desc_ready"
 modes = ["func"]
@@ -46,8 +47,8 @@ load_ff = 5.0
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.470]
-output_ns = [0.0, 0.470]
+input_ns = [0.0, 0.235]
+output_ns = [0.0, 0.235]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
 
@@ -116,5 +117,5 @@ reason = "a next page holds at most RETURN_ENTRIES granted lines until the curre
 
 [[coverage.exclude]]
 module = "kvms_reset_sync"
-text = ["assign rst_n = test_mode ? async_rst_n : stage1;"]
+text = ["assign rst_n = test_mode ? async_rst_n : stage3;"]
 reason = "test_mode is held at 0 in functional runs, and the bypass is exercised by the scan shift simulation"

@@ -1,6 +1,6 @@
 # kvms top-level settings, by stage
 
-set_thread_count 4
+set_thread_count 8
 
 # floorplan
 set bank_master kvms_bank

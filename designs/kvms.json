@@ -60,7 +60,8 @@
       "+test=enable",
       "+test=reset",
       "+test=mixed",
-      "+test=mixed +slow +case=tests/cases/mixed_slow.hex"
+      "+test=mixed +slow +case=tests/cases/mixed_slow.hex",
+      "+test=fence_early,same_bank,enable_stuck,reenable,reset_edge,credit_reset"
     ]
   },
   "spec": "doc/interface.rst",

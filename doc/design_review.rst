@@ -1,11 +1,13 @@
 kvms design review
 ==================
 
-The plan was reviewed before design work began, against the requirements alone.
-Each finding gives a case that fails without its fix, the severity, the fix now
-in the plan and interface documents, and the test or run that shows it. In the
-last column workload, latency, fence, table, ecc, credits, enable and reset are
-runs of the top-level testbench.
+The plan was reviewed before design work began, against the requirements alone,
+and R14 to R16 come from a second such review after RTL freeze, each with an RTL
+or interface change behind it. Each finding gives a case that fails without its
+fix, the severity, the fix now in the plan and interface documents, and the test
+or run that shows it. In the last column workload, latency, fence, table, ecc,
+credits, enable, reset, credit_reset, enable_stuck and reset_edge are runs of
+the top-level testbench.
 
 .. list-table::
    :header-rows: 1
@@ -60,8 +62,7 @@ runs of the top-level testbench.
        register clears.
      - high
      - ``desc_ready`` and ``wr_ready`` are ANDed with the reset synchronizer's
-       output, and the path from ``kv_rst_n`` is bounded by a commented
-       ``set_max_delay``.
+       output, which comes from a register since R16.
      - reset (reset between edges with ``desc_valid`` and ``wr_valid`` high, no
        beat taken)
    * - R6
@@ -138,3 +139,37 @@ runs of the top-level testbench.
      - ``signoff`` ir check at both levels: the bank drops 0.264% of its
        0.75% (run ``bank-signoff-2``), the top's check waits for its routed
        database
+   * - R14
+     - A reset comes in mid-traffic while the sequencer holds a gather on
+       ``desc_valid``. After the clear the gather is accepted first, with
+       ``credit_init`` still 0, so it waits for credits, while the
+       ``credit_init`` write behind it waits for the gather to end.
+     - high
+     - While ``credit_init`` is 0 its write waits only for the credits, not
+       for the gathers in flight, since no enabled core can have been sent a
+       line.
+     - credit_reset (a gather held across a reset, accepted ahead of the first
+       ``credit_init`` write), which hangs without the fix
+   * - R15
+     - Gathers go back to back and core 5 stops returning credits. A third
+       gather waits at the head of the link, and the ``core_enable`` write
+       that would drop core 5 waits behind it, so only a reset frees the link.
+     - high
+     - The interface document states that kvms holds two gathers, and the
+       sequencer keeps at most two outstanding and sends writes that wait for
+       no gather in flight only when none is outstanding.
+     - enable_stuck (the write behind one and two gathers takes effect, and
+       with more it is trapped, as the rule says)
+   * - R16
+     - ``kv_rst_n`` falls shortly before an edge. Through the synchronizer's
+       asynchronous output it reaches the registers' reset logic and the
+       readies in the same cycle, so the sequencer can count a beat that the
+       input register drops, and the core port registers can reset on
+       different edges or go metastable.
+     - high
+     - Two plain flops behind the synchronizer bring the fall onto the clock.
+       The readies fall one edge before the registers reset, and no
+       asynchronous path reaches a data input or a port.
+     - reset_edge (falls swept over the whole period in mid-traffic, no beat
+       taken while the block is in reset and the eight port groups equal in
+       every cycle), four-state simulation

@@ -47,7 +47,7 @@ Port                Direction Width Description
 =================== ========= ===== =================================================
 ``kv_clk``          in        1     functional clock, 850 MHz
 ``scan_clk``        in        1     scan shift clock, 100 MHz
-``kv_rst_n``        in        1     reset, active low, asserted asynchronously
+``kv_rst_n``        in        1     reset, active low, asynchronous
 ``test_mode``       in        1     1 selects ``scan_clk`` and bypasses the reset synchronizer
 ``scan_en``         in        1     1 shifts the scan chains
 ``scan_in``         in        20    chain inputs: chains 0 to 15 run through the banks, 16 to 19 through the top
@@ -69,7 +69,8 @@ Ports                                           Budget outside kvms
 ``coreN_credit``                                input delay at most 530 ps after the edge
 ``coreN_*`` outputs                             output delay of 470 ps (the receiver's setup and wire)
 ``desc_ready``, ``wr_ready``, ``kv_error``      output delay of 470 ps
-``kv_rst_n`` falling                            at most 470 ps after the edge, acts at the next edge
+``scan_in``, ``scan_out``                       235 ps (20% of the period), held in functional operation
+``kv_rst_n``                                    none, synchronized inside in both directions
 =============================================== =====================================================
 
 Memory organisation
@@ -105,13 +106,18 @@ Bits    Field        Meaning
 Reset and start-up
 ------------------
 
-``kv_rst_n`` resets the whole block. It is asserted asynchronously and released
-synchronously, two ``kv_clk`` edges after it rises. It must stay low for at
-least one cycle. A fall that arrives within 470 ps after an edge acts at the
-next edge: every register is reset there, and ``desc_ready`` and ``wr_ready``
-are already low at that edge, so no beat is accepted at an edge at which the
-logic behind a port is being reset. While ``kv_rst_n`` is low both readies stay
-low.
+``kv_rst_n`` resets the whole block. It can fall and rise at any time and must
+stay low for at least one cycle. The block synchronizes both edges, so its
+registers are reset from the third ``kv_clk`` edge after the fall up to the
+fourth edge after the rise, and run again from the fifth. ``desc_ready`` and
+``wr_ready`` are low from the second edge after the fall until the clear below
+is done, so no beat is accepted at an edge at which the logic behind a port is
+being reset. A beat accepted at the first or second edge after the fall is lost
+with the rest of the block's state, and the sequencer sends it again.
+
+For example, with ``kv_rst_n`` falling between edges 0 and 1 and rising between
+edges 4 and 5, beats can still be accepted at edges 1 and 2, the registers
+reset at edges 3 to 8, and edge 9 is the first at which they run.
 
 After the release every bank writes zeros into every line and page-table entry,
 with correct check bits, which takes 256 cycles. Until every bank is done
@@ -157,12 +163,13 @@ register write does not, so up to four more beats can be accepted into the
 link's queue behind it, to be acted on once it has taken effect.
 
 **Fence.** A fence with count ``n`` holds the link, ``desc_ready`` low, until
-``n`` write packets that were accepted on the write port since the previous
-fence (or since reset) are complete. A write packet is complete when all its
-beats have been accepted and the write of its last line has been granted to its
-bank. Packets complete in the order in which their headers were accepted.
-Packets that complete beyond ``n`` count towards the next fence (up to 65,535
-of them). A fence with
+``n`` complete write packets are at hand that no earlier fence has counted.
+Every packet completed since reset is counted by exactly one fence, in the order
+of completion, whether it completed before or after the fence was accepted, so
+packets that complete beyond ``n`` count towards the next fence (up to 65,535
+of them). A write packet is complete when all its beats have been accepted and
+the write of its last line has been granted to its bank. Packets complete in the
+order in which their headers were accepted. A fence with
 ``n`` = 0 passes at once. An abandoned packet (see Write port) never completes
 and is not counted, so a sequencer that abandons a packet must lower the count
 of its next fence. The fence is the only ordering between the two ports: a gather
@@ -192,10 +199,11 @@ gather is in flight, every enabled core's credit counter equals the current
 credit registers, that is, until every credit is home. It then sets
 ``credit_init`` and loads every counter with the new value. Since reset sets
 both to 0, the condition holds right after reset, and nothing is sent until
-the first ``credit_init`` write. The sequencer must write ``credit_init``
-before the first gather after reset, because a gather waits for credits while
-a later ``credit_init`` write waits for the gather (only clearing every bit of
-``core_enable`` would then free the link). After a reset in mid-traffic the
+the first ``credit_init`` write. While ``credit_init`` is 0 a write does not
+wait for the gathers in flight, only for the credits, because no enabled core
+can have been sent a line. A gather accepted after a reset and ahead of the
+first ``credit_init`` write (a descriptor held valid across the reset, say)
+therefore gets its credits from that write. After a reset in mid-traffic the
 sequencer must write ``credit_init`` only once the cores have drained the lines
 they hold. The credits that the cores return for those lines meet a
 ``credit_init`` of 0, so they are dropped and set ``kv_error``, which the
@@ -208,6 +216,14 @@ link until no gather is in flight, then takes effect whole and loads the
 counter of each newly enabled core with ``credit_init``. Because the counter
 is loaded full, the sequencer must enable a core again only when it holds no
 line and has no credit on its way back.
+
+kvms holds two gathers, the one being sent and the next. A third waits at the
+head of the link, and a ``core_enable`` write behind it waits for it, while the
+gather waits for the stuck core. So that a core can always be dropped, the
+sequencer keeps at most two gathers outstanding (accepted and not finished), and
+sends a ``credit_init`` write, or a ``core_enable`` write that sets a bit, only
+when no gather is outstanding, since such a write also holds the link until the
+gathers are done.
 
 A gather is in flight from its acceptance until its last line has left the
 core ports.

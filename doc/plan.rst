@@ -283,7 +283,11 @@ the current gather streams, and the two-page rule runs across the boundary, so
 the next gather's first K page is the next page while the current gather's last
 V page is read. Back-to-back gathers then stream without a gap, and their lines
 never interleave because pops follow the gather order. A third gather waits at
-the head of the descriptor link.
+the head of the descriptor link and holds back every packet behind it, a
+``core_enable`` write too. So that a stuck core can always be dropped, the
+sequencer keeps at most two gathers outstanding, and sends a packet that waits
+for no gather in flight only when none is outstanding (R15, interface document,
+Registers).
 
 Return queue and return mux
 ---------------------------
@@ -384,19 +388,23 @@ Reset
 -----
 
 There is one functional clock domain, so ``kv_rst_n`` resets all of kvms. It
-enters ``kvms_reset_sync``, two flops with asynchronous reset that pull the
-output low at once and release it two ``kv_clk`` edges after ``kv_rst_n``
-rises. These are the only asynchronous resets. Every other register takes the
-synchronizer's output as a synchronous reset, because the kit's scan flops have
-no asynchronous one, and each bank registers it once more at its edge. In
+enters ``kvms_reset_sync``. Two flops with asynchronous reset catch a fall of
+any length and hold it until two ``kv_clk`` edges after ``kv_rst_n`` rises, and
+two plain flops behind them bring the fall onto the clock as well. These two
+are the only asynchronous resets. The output falls and rises only just after an
+edge, two edges after the fall and four after the rise, and every other
+register takes it as a synchronous reset, because the kit's scan flops have no
+asynchronous one. Each bank registers it once more at its edge. In
 ``test_mode`` the synchronizer is bypassed and the tester drives reset
 directly.
 
-``desc_ready`` and ``wr_ready`` are ANDed with the synchronizer's output, so they
-fall as soon as ``kv_rst_n`` does, and no beat is taken at an edge at which the
-registers behind a port reset (R5). This is the only path from ``kv_rst_n`` to an
-output. The SDC bounds it with a ``set_max_delay`` of one period, the readies'
-470 ps outside included, and gives the reason beside it.
+``desc_ready`` and ``wr_ready`` are ANDed with the synchronizer's output, which
+comes from a register, so they fall one edge before the registers behind the
+ports reset and no beat is taken at an edge at which those reset (R5, R16). An
+asynchronous fall no longer reaches a register's data input or a port, so it
+cannot leave the port registers or the sequencer's flops metastable or reset
+them on different edges. The SDC bounds ``kv_rst_n`` with a ``set_max_delay``
+of one period only to keep its net short, and gives the reason beside it.
 
 After the release each bank clears its SRAMs in 256 cycles and raises
 ``bank_ready``, and the readies stay low until every bank is ready. The bank's
@@ -405,7 +413,7 @@ clock gate is enabled by reset, so the gated registers see their reset too.
 Scan
 ----
 
-Every register except the two flops of the reset synchronizer is a scan flop.
+Every register except the four flops of the reset synchronizer is a scan flop.
 The 20 chains are on ``scan_in`` and ``scan_out``:
 
 ========= ======================================= ==================================
@@ -586,9 +594,17 @@ outside, from which the tool takes the setup uncertainty.
      - 470 ps
      - 706 ps
      - a register at the pins, the readies through the reset AND
+   * - ``scan_in``, ``scan_out``
+     - 235 ps
+     - 941 ps
+     - the first or last flop of a chain, up to 570 um away
 
 The specification gives no budget for ``desc_ready``, ``wr_ready`` and
-``kv_error``, and we give them the core ports' 470 ps.
+``kv_error``, and we give them the core ports' 470 ps. The scan ports are on the
+west edge and are held by the tester in functional operation. They get the 20%
+of the period that the tester has in shift mode, because the chains of
+``u_bank7`` start 570 um away and missed the 470 ps budget by 41 ps at global
+route (run ``top-route-global``).
 
 Every bank input except ``ret_pop`` is registered at the bank's edge, and every
 output comes from a register. We give the top 70% of the period outside the
@@ -715,10 +731,14 @@ cell area was seen to grow 8 to 24% from the scan netlist to routing.
 RTL freeze and outline
 ----------------------
 
-The RTL is frozen at commit 116d285, the last change to ``rtl/``. The runs
-since then (bank route and sign-off, top clock tree and route) called for no
-RTL change. From here on an RTL change needs a reason from a report, a review
-finding or a failing test, and is recorded with it.
+The RTL was frozen at commit 116d285. The runs after it (bank route and
+sign-off, top clock tree and route) called for no RTL change. An RTL change
+since needs a reason from a report, a review finding or a failing test, and is
+recorded with it. There has been one, at commit ebc1aae, for R14 and R16 of the
+design review, each shown by a failing testbench run (credit_reset hangs, and a
+fall of ``kv_rst_n`` reached the registers and readies asynchronously). It
+touches only top-level units (``kvms_reset_sync``, ``kvms_desc_if``,
+``kvms_multicast``), so the bank's layout stands.
 
 The outline that 54% bank utilization gives, fixed with the freeze:
 
@@ -776,6 +796,14 @@ reset       resets in mid-traffic, between edges with both valids high
             accesses in the first cycle after reset (R12), and a partly
             appended page gathered after reset (R3)
 mixed       traffic generated by the reference model and checked against it
+cases       six directed runs in one simulation, each from its own reset:
+            fence_early (packets complete before the fences that count
+            them), credit_reset (a gather held across a reset and accepted
+            before ``credit_init``, R14), same_bank (K and V pages in one
+            bank under credit stalls), enable_stuck (a stuck core dropped
+            behind one and two gathers, R15), reenable (a dropped core
+            drains while out and comes back) and reset_edge (falls swept
+            over the period in mid-traffic, R16)
 =========== ================================================================ =============================
 
 The workload has pages of consecutive blocks in consecutive banks, gathers of 4

@@ -59,6 +59,7 @@ module kvms_tb;
 
     int unsigned cycle = 0;
     int failures = 0;
+    int failure_limit = 3;
 
     // shadow of the block
     logic [255:0] shadow_line [LINE_COUNT];
@@ -101,7 +102,11 @@ module kvms_tb;
     int unsigned release_cycle = 0;
     bit in_reset = 1'b1;
     bit powered = 1'b0;
+    logic [4:0] reset_samples = '1;
     bit ready_seen = 1'b0;
+    bit watch_beats = 1'b0;
+    int fall_offset_ps = 0;
+    int edges_low = 0;
 
     // cores
     int held [CORES];
@@ -145,7 +150,7 @@ module kvms_tb;
     function void fail(string text);
       $display("BENCH FAIL cycle %0d: %s", cycle, text);
       failures++;
-      if (failures >= 3)
+      if (failures >= failure_limit)
         $finish;
     endfunction
 
@@ -283,7 +288,13 @@ module kvms_tb;
 
     function void take_register(logic [7:0] address, logic [31:0] data);
       case (address)
-        CREDIT_INIT: credit_limit = data[5:0];
+        CREDIT_INIT: begin
+          // with credit_init at 0 no line can have left, so the queued lines go out on the new count
+          if (credit_limit == '0)
+            foreach (expected_q[index])
+              expected_q[index].limit = data[5:0];
+          credit_limit = data[5:0];
+        end
         CORE_ENABLE: enable_now = data[7:0];
         ERROR_CLEAR: error_expected = 1'b0;
         ERROR_INJECT: inject = data[20:0];
@@ -395,7 +406,7 @@ module kvms_tb;
         take_line(kv, last, data);
       if (!rst_n) begin
         if (desc_ready || wr_ready)
-          fail("a ready is high while kv_rst_n is low");
+          fail("a ready is high while the block is in reset");
         if (!in_reset)
           reset_shadow();
         in_reset = 1'b1;
@@ -466,7 +477,14 @@ module kvms_tb;
                              bit wr_first, logic [255:0] wr_data, bit error, logic [CORES-1:0] valid, bit kv, bit last,
                              logic [255:0] data, int differs);
       cycle++;
-      watch_ports(rst_n, desc_ready, wr_ready, error, valid, kv, last, data, differs);
+
+      // The block resets at the second to fourth edge after an edge that saw kv_rst_n low.
+      reset_samples = {reset_samples[3:0], rst_n};
+      watch_ports(&reset_samples[4:2], desc_ready, wr_ready, error, valid, kv, last, data, differs);
+      edges_low = rst_n && &reset_samples[4:2] ? 0 : edges_low + 1;
+      if (watch_beats && !(&reset_samples[4:2]) && (desc_valid && desc_ready || wr_valid && wr_ready))
+        fail($sformatf("a beat accepted at edge %0d after a fall %0d ps into the cycle (descriptor %0b, write %0b)", edges_low,
+                       fall_offset_ps, desc_valid && desc_ready, wr_valid && wr_ready));
       return_credits();
       if (desc_valid && desc_ready) begin
         void'(desc_q.pop_front());
@@ -582,6 +600,20 @@ module kvms_tb;
 
     function void fill(int bank, int frame);
       send_packet(bank, frame, 0, 32);
+    endfunction
+
+    // a refill whose lines carry their own bank, frame and line number in the top bits
+    function void fill_marked(int bank, int frame);
+      logic [255:0] header = '0;
+      logic [255:0] line;
+      header[16:0] = {5'd31, 5'd0, 4'(frame), 3'(bank)};
+      send_beat(1'b1, header);
+      for (int number = 0; number < 32; number++) begin
+        line = random_line();
+        line[255:232] = {8'(bank), 8'(frame), 8'(number)};
+        send_beat(1'b0, line);
+      end
+      packets_issued++;
     endfunction
 
     // stimulus after a reset starts its own fence count
@@ -1470,7 +1502,7 @@ module kvms_tb;
     bench.desc_idle_pct = 0;
     bench.write_idle_pct = 0;
 
-    // a fall up to 470 ps after the edge at which both valids rose acts at the next edge
+    // a fall just after the edge at which both valids rose
     do begin
       @(posedge kv_clk);
       #(period_ns / 4.0);
@@ -1480,7 +1512,11 @@ module kvms_tb;
     #(period_ns / 2.0);
     kv_rst_n = 1'b1;
 
-    // both beats are taken in the first cycle with ready high
+    // Beats taken at the two edges before the reset acts are lost with the rest, so the
+    // sequencer sends them again. The first of each is taken in the first cycle with ready high.
+    bench.restart_counts();
+    bench.map(9, 5, bench.entry_of(4, 2, 1, 2, 2));
+    bench.send_packet(2, 1, 0, 2);
     bench.register_write(CREDIT_INIT, 16);
     bench.fence_all();
     bench.gather(9, 5, 1, 4);
@@ -1579,6 +1615,377 @@ module kvms_tb;
     end
   endtask
 
+  // waits with a bound, each reporting what it found when the bound runs out
+  task automatic wait_link(int cycles, string what, output bit done);
+    int unsigned start = bench.cycle;
+    while ((bench.desc_q.size() > 0 || desc_valid) && bench.cycle - start < cycles)
+      @(posedge kv_clk);
+    done = bench.desc_q.size() == 0 && !desc_valid;
+    if (!done)
+      bench.fail($sformatf("%s: %0d packets still on the link after %0d cycles, desc_ready %0b", what, bench.desc_q.size(),
+                           cycles, desc_ready));
+  endtask
+
+  task automatic wait_delivered(int cycles, string what, output bit done);
+    int unsigned start = bench.cycle;
+    while (bench.expected_q.size() > 0 && bench.cycle - start < cycles)
+      @(posedge kv_clk);
+    done = bench.expected_q.size() == 0;
+    if (!done)
+      bench.fail($sformatf("%s: %0d lines of gather %0d not sent after %0d cycles, last line at cycle %0d, desc_ready %0b",
+                           what, bench.expected_q.size(), bench.expected_q[0].gather, cycles, bench.last_line_cycle,
+                           desc_ready));
+  endtask
+
+  task automatic wait_accepted(int unsigned count, int cycles, output bit done);
+    int unsigned start = bench.cycle;
+    while (bench.desc_taken < count && bench.cycle - start < cycles)
+      @(posedge kv_clk);
+    done = bench.desc_taken >= count;
+  endtask
+
+  task automatic wait_stall(int cycles);
+    int unsigned start = bench.cycle;
+    while (bench.cycle - bench.last_line_cycle < cycles && bench.cycle - start < STALL_CYCLES)
+      @(posedge kv_clk);
+  endtask
+
+  // two write packets complete well before the fences that count them
+  task automatic run_fence_early();
+    int unsigned taken;
+    int unsigned start;
+    bit done;
+    start_run(16);
+    bench.set_credits(2, 0);
+    bench.map(14, 0, bench.entry_of(3, 1, 4, 2, 4));
+    bench.map(14, 1, bench.entry_of(3, 3, 4, 4, 4));
+    bench.fill_marked(1, 4);
+    bench.fill_marked(3, 4);
+    while (bench.write_q.size() > 0 || wr_valid)
+      @(posedge kv_clk);
+    clock(100);
+
+    // the second packet carries over to the second fence, which must pass at once
+    taken = bench.desc_taken;
+    bench.fence(1);
+    bench.gather(14, 0, 1, 3);
+    bench.fence(1);
+    bench.gather(14, 1, 1, 3);
+    bench.packets_fence_issued = bench.packets_issued;
+    wait_accepted(taken + 1, 20, done);
+    start = bench.cycle;
+    wait_link(200, "fence(1), gather, fence(1), gather after two complete packets", done);
+    if (!done)
+      $finish;
+    $display("four packets through the link in %0d cycles", bench.cycle - start);
+    if (bench.cycle - start > 40)
+      bench.fail($sformatf("fences with their packets already complete held the link for %0d cycles", bench.cycle - start));
+    wait_delivered(400, "gathers behind the fences", done);
+    if (!done)
+      $finish;
+  endtask
+
+  // a gather held on the link across a reset, ahead of the credit_init write
+  task automatic run_credit_reset();
+    int unsigned base;
+    int unsigned taken;
+    bit done;
+    start_run(16);
+    bench.set_credits(6, 0);
+    bench.map(15, 0, bench.entry_of(5, 2, 6, 3, 6));
+    bench.map(15, 1, bench.entry_of(5, 4, 6, 5, 6));
+    wait_quiet();
+
+    // a gather streams while a fence with no packet to count holds the next one on the link
+    base = bench.gather_serial + 1;
+    taken = bench.desc_taken;
+    bench.gather(15, 0, 2, 5);
+    bench.fence(1);
+    bench.gather(15, 2, 2, 5);
+    wait_gather_line(base, 40);
+    wait_accepted(taken + 2, 100, done);
+    clock(2);
+    if (!done || !desc_valid || desc_ready || bench.desc_q.size() != 1) begin
+      bench.fail($sformatf("the gather is not held on the link before the reset: desc_valid %0b desc_ready %0b, %0d queued",
+                           desc_valid, desc_ready, bench.desc_q.size()));
+      $finish;
+    end
+
+    // the cores drop the lines of the cut gather and return nothing for them
+    apply_reset(3);
+    bench.restart_counts();
+    taken = bench.desc_taken;
+    base = bench.gather_serial + 1;
+    bench.register_write(CREDIT_INIT, 16);
+    wait_accepted(taken + 1, 400, done);
+    if (!done || bench.gather_serial != base) begin
+      bench.fail("the held gather was not the first packet accepted after the reset");
+      $finish;
+    end
+    $display("held gather accepted %0d cycles after reset, at cycle %0d", bench.cycle - bench.release_cycle, bench.cycle);
+    wait_link(100, "credit_init write behind a gather with credit_init at 0", done);
+    if (done)
+      $display("credit_init write accepted at cycle %0d", bench.cycle);
+    wait_delivered(600, "gather accepted before the first credit_init write", done);
+    if (!done)
+      $finish;
+    check_error();
+    clear_error();
+  endtask
+
+  // K and V pages in one bank, read under credit stalls that hold the bank busy in mid-page
+  task automatic run_same_bank();
+    int unsigned base;
+    int patterns [6][3] = '{'{4, 4, 0}, '{4, 9, 0}, '{4, 15, 4}, '{2, 3, 0}, '{2, 7, 2}, '{3, 5, 1}};
+    start_run(16);
+    bench.set_credits(2, 0);
+    bench.map(10, 0, bench.entry_of(1, 3, 5, 3, 9));
+    bench.map(10, 1, bench.entry_of(1, 3, 6, 3, 10));
+    bench.fill_marked(3, 5);
+    bench.fill_marked(3, 9);
+    bench.fill_marked(3, 6);
+    bench.fill_marked(3, 10);
+    bench.fence_all();
+    wait_quiet();
+
+    // credit_init, credit delay and spread
+    foreach (patterns[number]) begin
+      bench.set_credits(patterns[number][1], patterns[number][2]);
+      bench.register_write(CREDIT_INIT, patterns[number][0]);
+      bench.gather(10, number % 2, 1, 1);
+      wait_quiet();
+    end
+
+    // one core late while the others keep up
+    bench.set_credits(2, 0);
+    bench.credit_delay[5] = 11;
+    bench.register_write(CREDIT_INIT, 4);
+    bench.gather(10, 0, 2, 1);
+    wait_quiet();
+
+    // every credit held for a while at points across the K pages and their ends
+    bench.set_credits(3, 0);
+    bench.register_write(CREDIT_INIT, 4);
+    base = bench.gather_serial + 1;
+    bench.gather(10, 0, 2, 1);
+    for (int number = 0; number < 8; number++) begin
+      wait_gather_line(base, 4 + 8 * number);
+      bench.credits_held = 1'b1;
+      clock(10 + 3 * number);
+      bench.credits_held = 1'b0;
+    end
+    wait_quiet();
+    bench.register_write(CREDIT_INIT, 16);
+  endtask
+
+  // A stuck core dropped with gathers queued ahead of the write. We report how many gathers ahead trap the
+  // write, and fail only at one and two, which the engine holds.
+  task automatic enable_stuck_point(int ahead, output bit accepted, output bit applied, output int unsigned blocked);
+    int unsigned base;
+    int unsigned taken;
+    int unsigned start;
+    int unsigned lines;
+    start_run(16);
+    bench.set_credits(3, 0);
+    for (int block = 0; block < 4; block++)
+      bench.map(6, block, bench.entry_of(2, block, 7, block + 4, 7));
+    bench.fill_marked(0, 7);
+    bench.fill_marked(4, 7);
+    bench.fence_all();
+    wait_quiet();
+
+    base = bench.gather_serial + 1;
+    for (int number = 0; number < ahead; number++)
+      bench.gather(6, 2 * (number % 2), 2, 2);
+    wait_gather_line(base, 8);
+    bench.core_stuck[5] = 1'b1;
+    wait_stall(40);
+    if (bench.current_gather != base || bench.current_count > 16 + 8)
+      bench.fail($sformatf("%0d gathers ahead: gather %0d line %0d reached with core 5 stuck", ahead, bench.current_gather,
+                           bench.current_count));
+
+    taken = bench.desc_taken + bench.desc_q.size();
+    lines = bench.lines_seen;
+    start = bench.cycle;
+    bench.register_write(CORE_ENABLE, 8'hDF);
+    accepted = 1'b0;
+    applied = 1'b0;
+    blocked = 0;
+    while (!applied && bench.cycle - start < 300) begin
+      @(posedge kv_clk);
+      if (!desc_ready)
+        blocked++;
+      accepted = bench.desc_taken > taken;
+      applied = bench.lines_seen > lines;
+    end
+    $display("%0d gathers ahead: core_enable write %0s, %0s, desc_ready low on %0d of %0d cycles", ahead,
+             accepted ? "accepted" : "not accepted", applied ? "lines resumed" : "no line sent", blocked, bench.cycle - start);
+  endtask
+
+  task automatic run_enable_stuck();
+    bit accepted;
+    bit applied;
+    bit done;
+    int unsigned blocked;
+    int trapped = 0;
+
+    // the gather being sent, and the next one in the engine
+    for (int ahead = 1; ahead <= 2; ahead++) begin
+      enable_stuck_point(ahead, accepted, applied, blocked);
+      if (!accepted || !applied)
+        bench.fail($sformatf("core_enable write behind %0d gathers: accepted %0b, lines resumed %0b", ahead, accepted, applied));
+      wait_delivered(1200, $sformatf("%0d gathers with core 5 dropped", ahead), done);
+      if (!done)
+        $finish;
+    end
+
+    // more gathers ahead, until the write is no longer accepted
+    for (int ahead = 3; ahead <= 8 && trapped == 0; ahead++) begin
+      enable_stuck_point(ahead, accepted, applied, blocked);
+      if (!accepted)
+        trapped = ahead;
+      bench.desc_q.delete();
+      desc_valid = 1'b0;
+    end
+    $display("core_enable write not accepted with %0d gathers ahead", trapped);
+
+    // a clean start after the stuck runs
+    start_run(16);
+    bench.map(6, 0, bench.entry_of(2, 0, 7, 4, 7));
+    bench.gather(6, 0, 1, 2);
+  endtask
+
+  // a dropped core drains and comes back, then comes back before it drains
+  task automatic run_reenable();
+    int unsigned base;
+    bit done;
+    start_run(16);
+    bench.set_credits(3, 0);
+    bench.map(7, 0, bench.entry_of(4, 6, 3, 7, 3));
+    bench.map(7, 1, bench.entry_of(4, 1, 3, 2, 3));
+    bench.fill_marked(6, 3);
+    bench.fill_marked(7, 3);
+    bench.fill_marked(1, 3);
+    bench.fill_marked(2, 3);
+    bench.fence_all();
+    wait_quiet();
+
+    // core 5 takes 16 lines and returns none
+    bench.core_stuck[5] = 1'b1;
+    base = bench.gather_serial + 1;
+    bench.gather(7, 0, 2, 4);
+    wait_gather_line(base, 1);
+    wait_stall(40);
+    if (bench.current_count != 16)
+      bench.fail($sformatf("%0d lines sent with core 5 holding every credit, expected 16", bench.current_count));
+    bench.register_write(CORE_ENABLE, 8'hDF);
+    wait_delivered(600, "gather with core 5 dropped", done);
+    if (!done)
+      $finish;
+
+    // it drains while out, up to credit_init and no further, and comes back slow
+    bench.core_stuck[5] = 1'b0;
+    wait_quiet();
+    check_error();
+    bench.register_write(CORE_ENABLE, 8'hFF);
+    bench.credit_delay[5] = 30;
+    bench.gather(7, 0, 2, 4);
+    wait_quiet();
+    check_error();
+
+    // enabled again while it still holds 16 lines, so each credit it then returns is one too many
+    bench.credit_delay[5] = 3;
+    bench.core_stuck[5] = 1'b1;
+    base = bench.gather_serial + 1;
+    bench.gather(7, 1, 1, 4);
+    wait_gather_line(base, 1);
+    wait_stall(40);
+    bench.register_write(CORE_ENABLE, 8'hDF);
+    wait_quiet();
+    bench.register_write(CORE_ENABLE, 8'hFF);
+    wait_link(50, "core_enable write with no gather in flight", done);
+    clock(20);
+    bench.raise_error();
+    bench.core_stuck[5] = 1'b0;
+    wait_quiet();
+    check_error();
+    clear_error();
+    bench.gather(7, 0, 2, 4);
+  endtask
+
+  // gathers, register writes and refills at once
+  task automatic edge_traffic(int round);
+    bench.map(3, 0, bench.entry_of(6, 0, 1, 1, 1));
+    bench.map(3, 1, bench.entry_of(6, 2, 1, 3, 1));
+    bench.gather(3, 0, 2, 6);
+    bench.gather(3, 1, 1, 6);
+    for (int number = 0; number < 40; number++)
+      bench.register_write(8'h42, number);
+    bench.fill((round + 4) % 8, 8 + round % 8);
+    bench.fill((round + 5) % 8, 8 + round % 8);
+  endtask
+
+  task automatic reset_at(int offset_ps);
+    int tries = 0;
+    bench.fall_offset_ps = offset_ps;
+
+    // a cycle in which both ports would take a beat at the next edge
+    do begin
+      @(posedge kv_clk);
+      #0.001;
+      tries++;
+    end while (!(desc_valid && desc_ready && wr_valid && wr_ready) && tries < 400);
+    if (tries >= 400) begin
+      bench.fail($sformatf("fall at %0d ps: no cycle with both ports valid and ready", offset_ps));
+      return;
+    end
+
+    // The readies may stay high for the two edges before the reset acts. The bench's port
+    // watch fails a ready, or a beat taken, at any edge from the third on.
+    #(real'(offset_ps - 1) / 1000.0);
+    kv_rst_n = 1'b0;
+    #0.001;
+    $display("fall %0d ps after an edge at cycle %0d", offset_ps, bench.cycle);
+    if (differing_core() >= 0)
+      bench.fail($sformatf("core %0d port differs from core 0 after a fall %0d ps into the cycle", differing_core(), offset_ps));
+
+    // both valids stay high through the reset, and the sequencer and the L2 controller start afresh after it
+    clock(2);
+    #(period_ns / 2.0);
+    kv_rst_n = 1'b1;
+    bench.desc_q.delete();
+    bench.write_q.delete();
+    desc_valid = 1'b0;
+    wr_valid = 1'b0;
+    bench.restart_counts();
+    bench.register_write(CREDIT_INIT, 16);
+  endtask
+
+  // Falls swept over the whole period in mid-traffic. Zero-delay simulation puts even a fall 2 ps before an
+  // edge cleanly ahead of it, so these runs check the order of events at the ports and say nothing about
+  // metastability or the delay of the reset path.
+  task automatic run_reset_edge();
+    int offsets [12] = '{2, 118, 235, 353, 470, 588, 706, 823, 941, 1058, 1150, 1174};
+    int unsigned base;
+    start_run(16);
+    bench.set_credits(3, 0);
+    bench.failure_limit = 40;
+    bench.watch_beats = 1'b1;
+    foreach (offsets[number]) begin
+      base = bench.gather_serial + 1;
+      edge_traffic(number);
+      wait_first_line(base);
+      clock(3 + 7 * number % 20);
+      reset_at(offsets[number]);
+    end
+
+    // the block works after the last of them
+    bench.map(3, 0, bench.entry_of(6, 0, 1, 1, 1));
+    bench.fill(0, 1);
+    bench.fence_all();
+    bench.gather(3, 0, 1, 6);
+  endtask
+
   task automatic run_test(string name);
     case (name)
       "workload": run_workload();
@@ -1591,16 +1998,37 @@ module kvms_tb;
       "enable": run_enable();
       "reset": run_reset();
       "mixed": run_mixed();
+      "fence_early": run_fence_early();
+      "credit_reset": run_credit_reset();
+      "same_bank": run_same_bank();
+      "enable_stuck": run_enable_stuck();
+      "reenable": run_reenable();
+      "reset_edge": run_reset_edge();
       default: bench.fail({"no run named ", name});
     endcase
   endtask
 
 
+  // Several runs can share one simulation, named with commas between them, since signoff allows twelve runs.
+  // Each starts from its own reset.
   initial begin
     string test;
+    string names [$];
+    int from = 0;
     if (!$value$plusargs("test=%s", test))
       test = "workload";
-    run_test(test);
+    for (int index = 0; index <= test.len(); index++)
+      if (index == test.len() || test[index] == ",") begin
+        names.push_back(test.substr(from, index - 1));
+        from = index + 1;
+      end
+    foreach (names[index]) begin
+      if (index > 0) begin
+        wait_quiet();
+        check_error();
+      end
+      run_test(names[index]);
+    end
     finish_run();
   end
 

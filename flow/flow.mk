@@ -23,7 +23,7 @@ BANK_ENV := TECH=$(TECH_OUT) LEVEL=kvms_bank SDC=constraints/kvms_bank.sdc REPOR
 
 .PHONY: FORCE tech bank-synth bank-entries kvms-synth bank-floorplan bank-scan bank-macros bank-taps \
 	bank-pdn bank-pins bank-global-place bank-scan-chains bank-place bank-abstract bank-check \
-	bank-check-faults bank-early ci-flow bank-cts bank-route-global bank-route bank-final bank-gds \
+	bank-check-faults bank-early ci-flow bank-cts bank-route-global bank-route bank-eco bank-final bank-gds \
 	bank-picture bank-abstract-final
 
 # technology
@@ -95,7 +95,8 @@ $(eval $(call bank_stage,9_place,flow/kvms_bank/repair.tcl,$(BANK_OUT)/8_scan_ch
 $(eval $(call bank_stage,10_cts,flow/kvms_bank/cts.tcl,$(BANK_OUT)/9_place.odb,flow/common/report.tcl))
 $(eval $(call bank_stage,11_route_global,flow/kvms_bank/route_global.tcl,$(BANK_OUT)/10_cts.odb,flow/common/report.tcl))
 $(eval $(call bank_stage,12_route,flow/kvms_bank/route.tcl,$(BANK_OUT)/11_route_global.odb))
-$(eval $(call bank_stage,13_final,flow/kvms_bank/final.tcl,$(BANK_OUT)/12_route.odb,flow/common/report.tcl))
+$(eval $(call bank_stage,12_eco,flow/kvms_bank/eco.tcl,$(BANK_OUT)/12_route.odb))
+$(eval $(call bank_stage,13_final,flow/kvms_bank/final.tcl,$(BANK_OUT)/12_eco.odb,flow/common/report.tcl))
 
 bank-floorplan: $(BANK_OUT)/1_floorplan.odb
 bank-scan: $(BANK_OUT)/2_scan.odb
@@ -114,6 +115,8 @@ bank-route-global: $(BANK_OUT)/11_route_global.odb
 	@cat $(BANK_OUT)/reports/route_global_slack.rpt | head -12
 bank-route: $(BANK_OUT)/12_route.odb
 	@grep -E "DRT-0199|Number of violations" $(BANK_OUT)/logs/12_route.log | tail -2 || true
+bank-eco: $(BANK_OUT)/12_eco.odb
+	@cat $(BANK_OUT)/reports/eco.rpt | head -2
 bank-final: $(BANK_OUT)/13_final.odb
 	@cat $(BANK_OUT)/reports/final_clock.rpt $(BANK_OUT)/reports/final_slack.rpt | head -30
 

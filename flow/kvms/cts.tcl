@@ -4,6 +4,7 @@
 set timing_corners {SS FF}
 source [file join [file dirname [info script]] open.tcl]
 source [file join [file dirname [info script]] report.tcl]
+source [file join [file dirname [info script]] clock.tcl]
 file delete $reports/cts_clock.rpt $reports/cts_slack.rpt $reports/cts_taps.rpt
 
 set dbu [$block getDbUnitsPerMicron]
@@ -34,18 +35,6 @@ proc bank_insertion {corner} {
 }
 set insertion [bank_insertion SS]
 puts [format "cts: bank insertion %.1f ps at SS" $insertion]
-
-proc clock_buffer {name master x y input output} {
-  global block dbu
-  set inst [odb::dbInst_create $block $master $name]
-  set net [odb::dbNet_create $block $output]
-  $net setSigType CLOCK
-  [$inst findITerm A] connect $input
-  [$inst findITerm Y] connect $net
-  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-  $inst setPlacementStatus PLACED
-  return $net
-}
 
 # A wire from x0 to x1 along y, with repeaters so that no piece is longer
 # than spine_segment. Returns the net that reaches x1.
@@ -202,49 +191,6 @@ proc free_arrivals {corner} {
 proc chain_error {tap corner arrivals} {
   set bank [dict get [rise_arrival [get_pins u_bank$tap/clk]] $corner]
   return [expr {$::insertion + $bank - [dict get $arrivals [list free $tap]]}]
-}
-
-proc chain_length {tap} {
-  set count 0
-  while {[[ord::get_db_block] findInst clkbuf_delay_${tap}_$count] ne "NULL"} {
-    incr count
-  }
-  return $count
-}
-
-proc chain_delay {tap corner} {
-  set start [dict get [rise_arrival [get_pins clkbuf_tap_$tap/Y]] $corner]
-  set end [dict get [rise_arrival [get_pins clkbuf_local_$tap/A]] $corner]
-  return [expr {$end - $start}]
-}
-
-proc set_chain {tap stages} {
-  global block delay_master dbu
-  set tap_net [$block findNet clk_tap_$tap]
-  set count [chain_length $tap]
-  while {$count > $stages} {
-    incr count -1
-    set stage [$block findInst clkbuf_delay_${tap}_$count]
-    set net [[$stage findITerm Y] getNet]
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} {
-        $iterm disconnect
-        $iterm connect $tap_net
-      }
-    }
-    odb::dbInst_destroy $stage
-    odb::dbNet_destroy $net
-  }
-  lassign [[$block findInst clkbuf_local_$tap] getLocation] x y
-  while {$count < $stages} {
-    set first [expr {$count == 0 ? "clkbuf_local_$tap" : "clkbuf_delay_${tap}_[expr {$count - 1}]"}]
-    set input [[$block findInst $first] findITerm A]
-    set net [clock_buffer clkbuf_delay_${tap}_$count $delay_master [expr {$x / double($dbu) - ($count + 1) * 0.7}] \
-      [expr {$y / double($dbu)}] $tap_net clk_delay_${tap}_$count]
-    $input disconnect
-    $input connect $net
-    incr count
-  }
 }
 
 # first chains, from an estimate of a stage's delay

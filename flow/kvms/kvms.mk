@@ -89,8 +89,8 @@ $(eval $(call kvms_stamp,global-place,$(KVMS_FLOW)/global_place.tcl $(KVMS_PLACE
 $(eval $(call kvms_stamp,scan-chains,flow/common/scan_stitch.tcl flow/common/open.tcl $(KVMS_FLOW)/settings.tcl \
 	$(KVMS_TECH)/tech.tcl))
 $(eval $(call kvms_stamp,place,$(KVMS_FLOW)/place.tcl $(KVMS_PLACED_SESSION),$(KVMS_TECH)/rc.tcl))
-$(eval $(call kvms_stamp,cts,$(KVMS_FLOW)/cts.tcl $(KVMS_REPORT) $(KVMS_ROUTED_SESSION),$(KVMS_TECH)/rc.tcl))
-$(eval $(call kvms_stamp,route-global,$(KVMS_FLOW)/route_global.tcl $(KVMS_REPORT) $(KVMS_ROUTED_SESSION),$(KVMS_TECH)/rc.tcl))
+$(eval $(call kvms_stamp,cts,$(KVMS_FLOW)/cts.tcl $(KVMS_FLOW)/clock.tcl $(KVMS_REPORT) $(KVMS_ROUTED_SESSION),$(KVMS_TECH)/rc.tcl))
+$(eval $(call kvms_stamp,route-global,$(KVMS_FLOW)/route_global.tcl $(KVMS_FLOW)/clock.tcl $(KVMS_REPORT) $(KVMS_ROUTED_SESSION),$(KVMS_TECH)/rc.tcl))
 $(eval $(call kvms_stamp,route,$(KVMS_FLOW)/route.tcl $(KVMS_ROUTED_SESSION),$(KVMS_TECH)/rc.tcl))
 $(eval $(call kvms_stamp,final,$(KVMS_FLOW)/final.tcl $(KVMS_REPORT) $(KVMS_ROUTED_SESSION),$(KVMS_TECH)/rc.tcl))
 $(eval $(call kvms_stamp,gds,$(KVMS_FLOW)/gds.py $(KVMS_BANK_GDS) $(KVMS_BANK_VIEWS)/kvms_bank.lef $(KVMS_TECH)/tech.tcl))

@@ -38,7 +38,7 @@ KVMS_ROUTED_SESSION := $(KVMS_SESSION) $(KVMS_BANK_LIBS)
 KVMS_REPORT := $(KVMS_FLOW)/report.tcl
 
 .PHONY: kvms-floorplan kvms-scan kvms-pdn kvms-global-place kvms-scan-chains kvms-place \
-	kvms-route-estimate kvms-picture kvms-cts kvms-route-global kvms-route kvms-final kvms-gds \
+	kvms-route-estimate kvms-picture kvms-cts kvms-route-global kvms-route kvms-eco kvms-final kvms-gds \
 	kvms-pictures flat-timing flat-timing-fail check-floorplan check-floorplan-fail
 
 kvms-floorplan: $(KVMS_OUT)/1_floorplan.odb
@@ -56,6 +56,8 @@ kvms-route-global: $(KVMS_OUT)/8_route_global.odb
 	@cat $(KVMS_REPORTS)/route_global_slack.rpt | head -12
 kvms-route: $(KVMS_OUT)/9_route.odb
 	@grep -E "Number of violations" $(KVMS_OUT)/logs/9_route.log | tail -1 || true
+kvms-eco: $(KVMS_OUT)/9_eco.odb
+	@cat $(KVMS_REPORTS)/eco_slack.rpt | head -12
 kvms-final: $(KVMS_OUT)/10_final.odb
 	@cat $(KVMS_REPORTS)/final_clock.rpt $(KVMS_REPORTS)/final_slack.rpt | head -60
 kvms-gds: $(KVMS_FINAL)/kvms.gds
@@ -90,8 +92,10 @@ $(eval $(call kvms_stamp,scan-chains,flow/common/scan_stitch.tcl flow/common/ope
 	$(KVMS_TECH)/tech.tcl))
 $(eval $(call kvms_stamp,place,$(KVMS_FLOW)/place.tcl $(KVMS_PLACED_SESSION),$(KVMS_TECH)/rc.tcl))
 $(eval $(call kvms_stamp,cts,$(KVMS_FLOW)/cts.tcl $(KVMS_FLOW)/clock.tcl $(KVMS_REPORT) $(KVMS_ROUTED_SESSION),$(KVMS_TECH)/rc.tcl))
-$(eval $(call kvms_stamp,route-global,$(KVMS_FLOW)/route_global.tcl $(KVMS_FLOW)/clock.tcl $(KVMS_REPORT) $(KVMS_ROUTED_SESSION),$(KVMS_TECH)/rc.tcl))
+$(eval $(call kvms_stamp,taps,$(KVMS_FLOW)/taps.tcl $(KVMS_FLOW)/clock.tcl $(KVMS_REPORT) $(KVMS_ROUTED_SESSION),$(KVMS_TECH)/rc.tcl))
+$(eval $(call kvms_stamp,route-global,$(KVMS_FLOW)/route_global.tcl $(KVMS_REPORT) $(KVMS_ROUTED_SESSION),$(KVMS_TECH)/rc.tcl))
 $(eval $(call kvms_stamp,route,$(KVMS_FLOW)/route.tcl $(KVMS_ROUTED_SESSION),$(KVMS_TECH)/rc.tcl))
+$(eval $(call kvms_stamp,eco,$(KVMS_FLOW)/eco.tcl $(KVMS_REPORT) $(KVMS_ROUTED_SESSION),$(KVMS_TECH)/rc.tcl))
 $(eval $(call kvms_stamp,final,$(KVMS_FLOW)/final.tcl $(KVMS_REPORT) $(KVMS_ROUTED_SESSION),$(KVMS_TECH)/rc.tcl))
 $(eval $(call kvms_stamp,gds,$(KVMS_FLOW)/gds.py $(KVMS_BANK_GDS) $(KVMS_BANK_VIEWS)/kvms_bank.lef $(KVMS_TECH)/tech.tcl))
 
@@ -122,15 +126,25 @@ $(KVMS_OUT)/7_cts.odb: $(KVMS_OUT)/6_place.odb $(KVMS_STAMPS)/kvms-cts
 		|| { echo "kvms-cts: $(KVMS_BANK_VIEWS)/kvms_bank.lef differs from $(KVMS_BANK_LEF), place the top again"; exit 1; }
 	$(call kvms_stage,$(KVMS_FLOW)/cts.tcl,$(KVMS_OUT)/6_place.odb)
 
-$(KVMS_OUT)/8_route_global.odb: $(KVMS_OUT)/7_cts.odb $(KVMS_STAMPS)/kvms-route-global
-	$(call kvms_stage,$(KVMS_FLOW)/route_global.tcl,$(KVMS_OUT)/7_cts.odb)
+# The taps stage routes once to set the taps' chains on the routed wires.
+# Global route starts again in a session of its own: after that change to
+# the clock nets, repair in the same session stopped with EST-0104.
+$(KVMS_OUT)/8_taps.odb: $(KVMS_OUT)/7_cts.odb $(KVMS_STAMPS)/kvms-taps
+	$(call kvms_stage,$(KVMS_FLOW)/taps.tcl,$(KVMS_OUT)/7_cts.odb)
+
+$(KVMS_OUT)/8_route_global.odb: $(KVMS_OUT)/8_taps.odb $(KVMS_STAMPS)/kvms-route-global
+	$(call kvms_stage,$(KVMS_FLOW)/route_global.tcl,$(KVMS_OUT)/8_taps.odb)
 
 $(KVMS_OUT)/9_route.odb: $(KVMS_OUT)/8_route_global.odb $(KVMS_STAMPS)/kvms-route
 	$(call kvms_stage,$(KVMS_FLOW)/route.tcl,$(KVMS_OUT)/8_route_global.odb)
 
+# Timing ECO on the routed top, on its own extraction
+$(KVMS_OUT)/9_eco.odb: $(KVMS_OUT)/9_route.odb $(KVMS_STAMPS)/kvms-eco
+	$(call kvms_stage,$(KVMS_FLOW)/eco.tcl,$(KVMS_OUT)/9_route.odb)
+
 # The final stage writes the database, DEF, netlist and SPEF per corner.
-$(KVMS_OUT)/10_final.odb: $(KVMS_OUT)/9_route.odb $(KVMS_STAMPS)/kvms-final
-	$(call kvms_stage,$(KVMS_FLOW)/final.tcl,$(KVMS_OUT)/9_route.odb)
+$(KVMS_OUT)/10_final.odb: $(KVMS_OUT)/9_eco.odb $(KVMS_STAMPS)/kvms-final
+	$(call kvms_stage,$(KVMS_FLOW)/final.tcl,$(KVMS_OUT)/9_eco.odb)
 
 # GDS from the final DEF, with the platform's cells and the routed bank's GDS
 $(KVMS_FINAL)/kvms.gds: $(KVMS_OUT)/10_final.odb $(KVMS_STAMPS)/kvms-gds

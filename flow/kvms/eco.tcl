@@ -1,0 +1,104 @@
+# kvms timing ECO on the routed top: hold and setup repair on extracted
+# parasitics, then only the touched nets routed again
+
+set timing_corners {SS FF}
+set ::clock_tree_built 1
+source [file join [file dirname [info script]] open.tcl]
+source [file join [file dirname [info script]] report.tcl]
+file delete $reports/eco_slack.rpt
+
+# extraction, as in the final stage
+set handle [open $tech(platform)/setRC.tcl]
+foreach line [split [read $handle] \n] {
+  if {[regexp {set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $line -> via kilohms]} {
+    [[ord::get_db_tech] findLayer $via] setResistance [expr {$kilohms * 1000.0}]
+  }
+}
+close $handle
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $tech(platform)/rcx_patterns.rules
+foreach name $timing_corners {
+  write_spef $reports/eco_$name.spef
+  read_spef -corner $name $reports/eco_$name.spef
+}
+report_kvms_slack $reports/eco_slack.rpt "routed, before the ECO"
+
+# What each signal net connects, and each cell's master, before the edits
+proc net_pins {} {
+  set found {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK}} {
+      continue
+    }
+    dict set found [$net getName] [lsort [lmap iterm [$net getITerms] { list [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]]
+  }
+  return $found
+}
+set before [net_pins]
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+# repair
+remove_fillers
+foreach {layer adjustment} $routing_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
+repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100
+set held [get_ports $scan_enable_port]
+unset_case_analysis $held
+set_false_path -hold -from $held
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
+set_case_analysis [expr {[info exists ::env(SIGNOFF_MODE)] && $::env(SIGNOFF_MODE) eq "shift"}] $held
+
+# Only new and resized cells are legalized, so that routed cells stay put.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+
+# The nets whose pins changed, and those on resized cells, lose their wires.
+set after [net_pins]
+set touched {}
+dict for {name pins} $after {
+  if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+    dict set touched $name 1
+  }
+}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters $name] && [dict get $masters $name] ne [[$inst getMaster] getName]} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] in {SIGNAL CLOCK}} {
+        dict set touched [[$iterm getNet] getName] 1
+      }
+    }
+  }
+}
+foreach name [dict keys $touched] {
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: [dict size $touched] nets routed again"
+global_route -end_incremental
+if {[dict size $touched]} {
+  detailed_route -output_drc $reports/eco_drc.rpt -drc_report_iter_step 5 -droute_end_iter $route_iterations -verbose 1
+}
+filler_placement $tech(fill_cells)
+global_connect
+check_placement
+write_db $::env(OUT)

@@ -16,10 +16,12 @@ bank-route       kvms_bank routed, extracted, GDS   +16.2 ps  0         +2.3 ps 
 bank-signoff-1   kvms_bank full sign-off, FAIL      +12.1 ps  0         +2.3 ps  0         0 judged  16,594.6       32e9ea9
 top-route-global kvms      clock tree, global route -37.6 ps  -941.8 ps -39.1 ps 0                   187,099        536ba90
 bank-signoff-2   kvms_bank rerouted, full sign-off  -4.1 ps   -4.1 ps   +0.3 ps  0         0 judged  16,594.6       e5aec39
+bank-signoff-3   kvms_bank ECO, full sign-off, PASS +3.6 ps   0         +0.7 ps  0         0 judged  16,594.6       631e2e6
 ================ ========= ======================== ========= ========= ======== ========= ========= ============== =======
 
 Records: ``trial-synthesis.rst``, ``top-place.rst``, ``bank-route.rst``,
-``bank-signoff-1.rst``, ``top-route-global.rst`` and ``bank-signoff-2.rst``.
+``bank-signoff-1.rst``, ``top-route-global.rst``, ``bank-signoff-2.rst`` and
+``bank-signoff-3.rst``.
 ``bank-place`` is the placement stage of ``bank-route`` (its record gives the
 placed figures). Pictures: ``kvms_bank_placed.png``, ``kvms_bank_routed.png``,
 ``kvms_placed.png`` and ``kvms_congestion.png``.

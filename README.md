@@ -21,46 +21,48 @@ in [runs/](runs/runs.rst).
 
 ## Status
 
-The design is **not signed off**. Both levels were taken at full size to
-global placement on the designed floorplan. The bank is routed to GDS and its
-full sign-off run fails on one setup endpoint by 4.1 ps. The top is through
-clock tree and global route with no overflow, and its detailed route, GDS and
-sign-off run are still to do. The RTL is frozen at commit 116d285 (see the
-plan's section on RTL freeze and outline). Every open item stands in
-`signoff/pending` with its figure.
+The design is **not signed off** as a whole. The bank partition `kvms_bank`
+is: routed to GDS, with one timing ECO, its full sign-off run gives SIGNOFF
+PASS (run `bank-signoff-3`). The top is through clock tree and global route,
+and its detailed route, GDS and sign-off run are open. The RTL was frozen at
+commit 116d285 and changed once since, at ebc1aae, for two findings of the
+design review (R14, R16) shown by failing tests (see the plan's section on RTL
+freeze and outline). Every open item stands in `signoff/pending` with its
+figure.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Line rate, sustained workload (7 entries) | at least 95% | 98.94% | `bank-signoff-2` | e5aec39 |
-| First line after descriptor | at most 16 cycles | 15 | `bank-signoff-2` | e5aec39 |
-| kv_clk 850 MHz setup at SS, bank | met | -4.1 ps on 1 of 5,545 endpoints | `bank-signoff-2` | e5aec39 |
-| Hold at FF, bank | met | +0.3 ps | `bank-signoff-2` | e5aec39 |
+| Line rate, sustained workload (7 entries) | at least 95% | 98.94% | `bank-signoff-3` | 631e2e6 |
+| First line after descriptor | at most 16 cycles | 15 | `bank-signoff-3` | 631e2e6 |
+| kv_clk 850 MHz setup at SS, bank | met | +3.6 ps | `bank-signoff-3` | 631e2e6 |
+| Hold at FF, bank | met | +0.7 ps | `bank-signoff-3` | 631e2e6 |
 | kv_clk setup at SS, top | met | -37.6 ps at global route | `top-route-global` | 536ba90 |
 | Hold at FF, top | met | -39.1 ps at global route | `top-route-global` | 536ba90 |
 | Placed setup WNS at SS | no worse than -59 ps | bank +45.2 ps, top +30.0 ps | `bank-place`, `top-place` | a8d54f5 |
-| scan_clk 100 MHz, shift | met | bank +8.82 ns | `bank-signoff-2` | e5aec39 |
-| Partition utilization | 54% starting | 53.6% at floorplan, 56.7% routed | `bank-place`, `bank-signoff-2` | e5aec39 |
+| scan_clk 100 MHz, shift | met | bank +8.83 ns | `bank-signoff-3` | 631e2e6 |
+| Partition utilization | 54% starting | 53.6% at floorplan, 56.7% routed | `bank-place`, `bank-signoff-3` | 631e2e6 |
 | Top channels | at most 12 um | 8.064 um | `top-place` | a8d54f5 |
 | Outline | 2:1, fixed at RTL freeze | 611.712 x 305.856 um | `top-place` | a8d54f5 |
 | South-edge pins in the written order | about 2,400 | 2,406 of 2,406 in order | `top-place` | a8d54f5 |
-| Layers | bank M1-M5, top M1-M7, M8/M9 power | bank wires M2-M5 only | `bank-signoff-2` | e5aec39 |
+| Layers | bank M1-M5, top M1-M7, M8/M9 power | bank wires M2-M5 only | `bank-signoff-3` | 631e2e6 |
 | SLVT share | at most 25% | 0% | `top-place` (make check-targets) | a8d54f5 |
-| Static IR drop | bank 0.75%, top 2.25% | bank 0.264%, top open | `bank-signoff-2` | e5aec39 |
-| Port-register skew | within 5% of the period | bank 12.7 ps, top 37.7 ps at global route | `bank-signoff-2`, `top-route-global` | e5aec39 |
+| Static IR drop | bank 0.75%, top 2.25% | bank 0.264%, top open | `bank-signoff-3` | 631e2e6 |
+| Port-register skew | within 5% of the period | bank 13.2 ps, top 37.7 ps at global route | `bank-signoff-3`, `top-route-global` | 631e2e6 |
 | Layer RC correlation | 5% median, 10% per layer | bank 1.9% median, layers up to 55% off: open | `bank-route` (make check-targets) | 32e9ea9 |
 | Stage margins | extracted within 30 ps of global route | bank +5.4 ps, top open | `bank-route` | 32e9ea9 |
-| Coverage | 90% lines and branches | 100% and 100% | `bank-signoff-2` | e5aec39 |
-| Mutants | 85% and 70% | bank 86.7% and 95%, top 90% and 90% | `bank-signoff-2`, CI | e5aec39 |
+| Coverage | 90% lines and branches | 100% and 100% | `bank-signoff-3` | 631e2e6 |
+| Mutants | 85% and 70% | bank 86.7% and 95%, top 93.3% and 90% | `bank-signoff-3`, `make function` | 631e2e6 |
 | Scan shift through every chain (own check) | every chain | 20 of 20 chains, 0 flops off a chain | make check-scan-bank, check-scan-top | 24f6114 |
 | No control output unknown after reset (own check) | none | 0 in 9 windows | make check-x-reset | cae1861 |
 | Cells | about 177,000 placed | 169,948 (bank 18,229, top 24,116) | `bank-place`, `top-place` | a8d54f5 |
 
 Figures that rest on the SRAMs' typical-only timing view (derated 10%) and
 on their estimated power are estimates. The bench's surviving mutants (three
-on the arbiter's grant pointers, one on the reset synchronizer's first stage,
-one on one bank's flip position at the top, five in the bank's flip, clear and
-output-register logic at the bank level) are listed in the run records and
-still want better tests.
+on the arbiter's grant pointers and one on the reset synchronizer's first
+stage at the top, five in the bank's flip, clear, syndrome, check-bit and
+output-register logic at the
+bank level) are listed in the run records and still want better tests. The
+directed runs added at 631e2e6 killed the one on a bank's flip position.
 
 ## Tools
 

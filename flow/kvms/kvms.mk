@@ -147,9 +147,11 @@ $(KVMS_OUT)/10_final.odb: $(KVMS_OUT)/9_eco.odb $(KVMS_STAMPS)/kvms-final
 	$(call kvms_stage,$(KVMS_FLOW)/final.tcl,$(KVMS_OUT)/9_eco.odb)
 
 # GDS from the final DEF, with the platform's cells and the routed bank's GDS
+# KLayout finds a relative LEF path from the DEF's folder, and with the bank's
+# LEF not found it drew a dummy macro, so the bank's paths are absolute.
 $(KVMS_FINAL)/kvms.gds: $(KVMS_OUT)/10_final.odb $(KVMS_STAMPS)/kvms-gds
 	$(KLAYOUT) -zz -r $(KVMS_FLOW)/gds.py -rd tech_json=$(KVMS_TECH)/tech.json -rd def_file=$(KVMS_FINAL)/kvms.def \
-		-rd bank_lef=$(KVMS_BANK_LEF) -rd bank_gds=$(KVMS_BANK_GDS) -rd gds=$@.tmp.gds \
+		-rd bank_lef=$(abspath $(KVMS_BANK_LEF)) -rd bank_gds=$(abspath $(KVMS_BANK_GDS)) -rd gds=$@.tmp.gds \
 		> $(KVMS_OUT)/logs/gds.log 2>&1 || { tail -20 $(KVMS_OUT)/logs/gds.log; exit 1; }
 	@mv $@.tmp.gds $@
 	@tail -1 $(KVMS_OUT)/logs/gds.log

@@ -46,6 +46,7 @@ foreach {layer adjustment} $routing_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -start_incremental
+repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100
 set held [get_ports $scan_enable_port]
 unset_case_analysis $held

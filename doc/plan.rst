@@ -455,6 +455,12 @@ from its final timing view, so that the registers inside a bank are clocked with
 the top's. Inside the bank the flow builds the tree, with the SRAMs' clock pins
 on the register tree rather than on a separate macro tree.
 
+A chain of delay buffers between each tap and its local tree sets when that
+tap's registers are clocked. The tree's stage balances the chains on the
+placement estimate, and a stage after the first global route sets them again
+on the routed wires, on which the taps had drifted 48 to 67 ps apart (runs
+``top-route-global`` and ``top-route-global-2``).
+
 Floorplan
 ---------
 

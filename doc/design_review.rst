@@ -170,6 +170,6 @@ the top-level testbench.
      - Two plain flops behind the synchronizer bring the fall onto the clock.
        The readies fall one edge before the registers reset, and no
        asynchronous path reaches a data input or a port.
-     - reset_edge (falls swept over the whole period in mid-traffic, no beat
-       taken while the block is in reset and the eight port groups equal in
-       every cycle), four-state simulation
+     - reset_edge (falls and rises swept over the whole period in
+       mid-traffic, no beat taken while the block is in reset and the eight
+       port groups equal in every cycle), four-state simulation

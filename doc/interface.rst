@@ -121,9 +121,14 @@ reset at edges 3 to 8, and edge 9 is the first at which they run.
 
 After the release every bank writes zeros into every line and page-table entry,
 with correct check bits, which takes 256 cycles. Until every bank is done
-``desc_ready`` and ``wr_ready`` stay low. After that every entry is invalid and
-every line reads as zeros without an error. The first beat can be accepted in
-the first cycle in which a ready is high.
+``desc_ready`` and ``wr_ready`` stay low. They rise together, and the first
+edge at which they are high is exactly the 265th after the rise of
+``kv_rst_n``, 260 cycles after the first edge at which the registers run (edge
+269 in the example above). The 260 cycles are the clear and four registers
+between the banks and the ports, and they do not depend on where in the cycle
+``kv_rst_n`` rises. After that every entry is invalid and every line reads as
+zeros without an error. The first beat can be accepted in the first cycle in
+which a ready is high.
 
 Reset returns every register to its reset value (see Registers). A reset ends
 every gather in flight. Lines of a gather cut by reset are not sent after the

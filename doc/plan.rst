@@ -770,6 +770,9 @@ top-level testbench is self-checking and is written from the specification, not
 from the RTL. It drives the ports as the sequencer, the L2 controller and eight
 cores would, compares every core port with the model, and tests each bank where
 it stands, inside the top. Its runs are repeated on the netlists of both levels.
+At every reset of every run it checks that both readies are first high at the
+edge given in the interface document (Reset and start-up), no earlier and no
+later.
 
 =========== ================================================================ =============================
 Run         What it shows                                                    Figure
@@ -802,8 +805,8 @@ cases       six directed runs in one simulation, each from its own reset:
             before ``credit_init``, R14), same_bank (K and V pages in one
             bank under credit stalls), enable_stuck (a stuck core dropped
             behind one and two gathers, R15), reenable (a dropped core
-            drains while out and comes back) and reset_edge (falls swept
-            over the period in mid-traffic, R16)
+            drains while out and comes back) and reset_edge (falls and
+            rises swept over the period in mid-traffic, R16)
 =========== ================================================================ =============================
 
 The workload has pages of consecutive blocks in consecutive banks, gathers of 4

@@ -9,7 +9,8 @@ module kvms_tb;
   localparam int RECORDS = 16384;
   localparam int RUN_CYCLES = 120000;
   localparam int STALL_CYCLES = 3000;
-  localparam int CLEAR_CYCLES = 256;
+  // the 256-cycle clear and four registers between the banks and the ports
+  localparam int READY_CYCLES = 260;
 
   localparam logic [3:0] KIND_GATHER = 4'h1;
   localparam logic [3:0] KIND_REGISTER = 4'h2;
@@ -421,8 +422,12 @@ module kvms_tb;
         ready_seen = 1'b1;
         $display("first ready %0d cycles after reset", cycle - release_cycle);
       end
-      if ((desc_ready || wr_ready) && cycle - release_cycle < CLEAR_CYCLES)
-        fail($sformatf("a ready is high %0d cycles after reset, before the memories can be clear", cycle - release_cycle));
+      if ((desc_ready || wr_ready) && cycle - release_cycle < READY_CYCLES)
+        fail($sformatf("a ready is high %0d cycles after reset, %0d early", cycle - release_cycle,
+                       READY_CYCLES - (cycle - release_cycle)));
+      if (!(desc_ready && wr_ready) && cycle - release_cycle == READY_CYCLES)
+        fail($sformatf("desc_ready %0b and wr_ready %0b %0d cycles after reset, where both rise", desc_ready, wr_ready,
+                       READY_CYCLES));
       if (error && !error_allowed)
         fail("kv_error is set with no cause");
     endfunction
@@ -1925,7 +1930,7 @@ module kvms_tb;
     bench.fill((round + 5) % 8, 8 + round % 8);
   endtask
 
-  task automatic reset_at(int offset_ps);
+  task automatic reset_at(int offset_ps, int rise_offset_ps);
     int tries = 0;
     bench.fall_offset_ps = offset_ps;
 
@@ -1951,8 +1956,9 @@ module kvms_tb;
 
     // both valids stay high through the reset, and the sequencer and the L2 controller start afresh after it
     clock(2);
-    #(period_ns / 2.0);
+    #(real'(rise_offset_ps) / 1000.0);
     kv_rst_n = 1'b1;
+    $display("rise %0d ps after an edge at cycle %0d", rise_offset_ps, bench.cycle);
     bench.desc_q.delete();
     bench.write_q.delete();
     desc_valid = 1'b0;
@@ -1961,9 +1967,9 @@ module kvms_tb;
     bench.register_write(CREDIT_INIT, 16);
   endtask
 
-  // Falls swept over the whole period in mid-traffic. Zero-delay simulation puts even a fall 2 ps before an
-  // edge cleanly ahead of it, so these runs check the order of events at the ports and say nothing about
-  // metastability or the delay of the reset path.
+  // Falls and rises swept over the whole period in mid-traffic, the rises in the opposite order. Zero-delay
+  // simulation puts even a change 2 ps before an edge cleanly ahead of it, so these runs check the order of
+  // events at the ports and say nothing about metastability or the delay of the reset path.
   task automatic run_reset_edge();
     int offsets [12] = '{2, 118, 235, 353, 470, 588, 706, 823, 941, 1058, 1150, 1174};
     int unsigned base;
@@ -1976,7 +1982,7 @@ module kvms_tb;
       edge_traffic(number);
       wait_first_line(base);
       clock(3 + 7 * number % 20);
-      reset_at(offsets[number]);
+      reset_at(offsets[number], offsets[11 - number]);
     end
 
     // the block works after the last of them

@@ -51,18 +51,19 @@ figure.
 | Layer RC correlation | 5% median, 10% per layer | bank 1.9% median, layers up to 55% off: open | `bank-route` (make check-targets) | 32e9ea9 |
 | Stage margins | extracted within 30 ps of global route | bank +5.4 ps, top open | `bank-route` | 32e9ea9 |
 | Coverage | 90% lines and branches | 100% and 100% | `bank-signoff-3` | 631e2e6 |
-| Mutants | 85% and 70% | bank 86.7% and 95%, top 93.3% and 90% | `bank-signoff-3`, `make function` | 631e2e6 |
+| Mutants | 85% and 70% | bank 86.7% and 95%, top 96.7% and 90% | `bank-signoff-3`, `make function` | 631e2e6, 243d3b7 |
 | Scan shift through every chain (own check) | every chain | 20 of 20 chains, 0 flops off a chain | make check-scan-bank, check-scan-top | 24f6114 |
 | No control output unknown after reset (own check) | none | 0 in 9 windows | make check-x-reset | cae1861 |
 | Cells | about 177,000 placed | 169,948 (bank 18,229, top 24,116) | `bank-place`, `top-place` | a8d54f5 |
 
 Figures that rest on the SRAMs' typical-only timing view (derated 10%) and
-on their estimated power are estimates. The bench's surviving mutants (three
-on the arbiter's grant pointers and one on the reset synchronizer's first
-stage at the top, five in the bank's flip, clear, syndrome, check-bit and
-output-register logic at the
-bank level) are listed in the run records and still want better tests. The
-directed runs added at 631e2e6 killed the one on a bank's flip position.
+on their estimated power are estimates. The bench's surviving mutants are
+listed in the run records and still want better tests: three on the
+arbiter's grant pointers at the top, which change only which requester wins
+a bank in one cycle and nothing that the interface fixes, and five in the
+bank's flip, clear, syndrome, check-bit and output-register logic. The
+directed runs of 631e2e6 and the exact ready edge after reset (243d3b7)
+killed those on a bank's flip position and on the reset synchronizer.
 
 ## Tools
 

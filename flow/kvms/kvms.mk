@@ -138,13 +138,15 @@ $(KVMS_OUT)/8_route_global.odb: $(KVMS_OUT)/8_taps.odb $(KVMS_STAMPS)/kvms-route
 $(KVMS_OUT)/9_route.odb: $(KVMS_OUT)/8_route_global.odb $(KVMS_STAMPS)/kvms-route
 	$(call kvms_stage,$(KVMS_FLOW)/route.tcl,$(KVMS_OUT)/8_route_global.odb)
 
-# Timing ECO on the routed top, on its own extraction
+# Timing ECO on the routed top, on its own extraction. It is not yet part of
+# the chain: its detailed route started with about 900,000 markers (run
+# top-signoff-1), so the final stage still reads the routed database.
 $(KVMS_OUT)/9_eco.odb: $(KVMS_OUT)/9_route.odb $(KVMS_STAMPS)/kvms-eco
 	$(call kvms_stage,$(KVMS_FLOW)/eco.tcl,$(KVMS_OUT)/9_route.odb)
 
 # The final stage writes the database, DEF, netlist and SPEF per corner.
-$(KVMS_OUT)/10_final.odb: $(KVMS_OUT)/9_eco.odb $(KVMS_STAMPS)/kvms-final
-	$(call kvms_stage,$(KVMS_FLOW)/final.tcl,$(KVMS_OUT)/9_eco.odb)
+$(KVMS_OUT)/10_final.odb: $(KVMS_OUT)/9_route.odb $(KVMS_STAMPS)/kvms-final
+	$(call kvms_stage,$(KVMS_FLOW)/final.tcl,$(KVMS_OUT)/9_route.odb)
 
 # GDS from the final DEF, with the platform's cells and the routed bank's GDS
 # KLayout finds a relative LEF path from the DEF's folder, and with the bank's

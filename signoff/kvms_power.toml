@@ -1,62 +1,50 @@
-# Bump feed points of the kvms grid, written by flow/kvms/power.tcl
+# Bump feed points of the kvms grid, written by flow/kvms/bumps.tcl
 [power]
 sources.VDD = [
-  ["M9", 19.160, 7.428],
   ["M9", 19.160, 11.428],
   ["M9", 19.160, 15.428],
   ["M9", 19.160, 19.428],
   ["M9", 19.160, 23.428],
-  ["M9", 69.160, 7.428],
   ["M9", 69.160, 11.428],
   ["M9", 69.160, 15.428],
   ["M9", 69.160, 19.428],
   ["M9", 69.160, 23.428],
-  ["M9", 119.160, 7.428],
   ["M9", 119.160, 11.428],
   ["M9", 119.160, 15.428],
   ["M9", 119.160, 19.428],
   ["M9", 119.160, 23.428],
-  ["M9", 169.160, 7.428],
   ["M9", 169.160, 11.428],
   ["M9", 169.160, 15.428],
   ["M9", 169.160, 19.428],
   ["M9", 169.160, 23.428],
-  ["M9", 219.160, 7.428],
   ["M9", 219.160, 11.428],
   ["M9", 219.160, 15.428],
   ["M9", 219.160, 19.428],
   ["M9", 219.160, 23.428],
-  ["M9", 269.160, 7.428],
   ["M9", 269.160, 11.428],
   ["M9", 269.160, 15.428],
   ["M9", 269.160, 19.428],
   ["M9", 269.160, 23.428],
-  ["M9", 319.160, 7.428],
   ["M9", 319.160, 11.428],
   ["M9", 319.160, 15.428],
   ["M9", 319.160, 19.428],
   ["M9", 319.160, 23.428],
-  ["M9", 369.160, 7.428],
   ["M9", 369.160, 11.428],
   ["M9", 369.160, 15.428],
   ["M9", 369.160, 19.428],
   ["M9", 369.160, 23.428],
-  ["M9", 419.160, 7.428],
   ["M9", 419.160, 11.428],
   ["M9", 419.160, 15.428],
   ["M9", 419.160, 19.428],
   ["M9", 419.160, 23.428],
-  ["M9", 469.160, 7.428],
   ["M9", 469.160, 11.428],
   ["M9", 469.160, 15.428],
   ["M9", 469.160, 19.428],
   ["M9", 469.160, 23.428],
-  ["M9", 519.160, 7.428],
   ["M9", 519.160, 11.428],
   ["M9", 519.160, 15.428],
   ["M9", 519.160, 19.428],
   ["M9", 519.160, 23.428],
-  ["M9", 569.160, 7.428],
   ["M9", 569.160, 11.428],
   ["M9", 569.160, 15.428],
   ["M9", 569.160, 19.428],
@@ -667,60 +655,48 @@ sources.VSS = [
   ["M9", 44.160, 286.428],
   ["M9", 44.160, 290.428],
   ["M9", 44.160, 294.428],
-  ["M9", 44.160, 298.428],
   ["M9", 94.160, 282.428],
   ["M9", 94.160, 286.428],
   ["M9", 94.160, 290.428],
   ["M9", 94.160, 294.428],
-  ["M9", 94.160, 298.428],
   ["M9", 144.160, 282.428],
   ["M9", 144.160, 286.428],
   ["M9", 144.160, 290.428],
   ["M9", 144.160, 294.428],
-  ["M9", 144.160, 298.428],
   ["M9", 194.160, 282.428],
   ["M9", 194.160, 286.428],
   ["M9", 194.160, 290.428],
   ["M9", 194.160, 294.428],
-  ["M9", 194.160, 298.428],
   ["M9", 244.160, 282.428],
   ["M9", 244.160, 286.428],
   ["M9", 244.160, 290.428],
   ["M9", 244.160, 294.428],
-  ["M9", 244.160, 298.428],
   ["M9", 294.160, 282.428],
   ["M9", 294.160, 286.428],
   ["M9", 294.160, 290.428],
   ["M9", 294.160, 294.428],
-  ["M9", 294.160, 298.428],
   ["M9", 344.160, 282.428],
   ["M9", 344.160, 286.428],
   ["M9", 344.160, 290.428],
   ["M9", 344.160, 294.428],
-  ["M9", 344.160, 298.428],
   ["M9", 394.160, 282.428],
   ["M9", 394.160, 286.428],
   ["M9", 394.160, 290.428],
   ["M9", 394.160, 294.428],
-  ["M9", 394.160, 298.428],
   ["M9", 444.160, 282.428],
   ["M9", 444.160, 286.428],
   ["M9", 444.160, 290.428],
   ["M9", 444.160, 294.428],
-  ["M9", 444.160, 298.428],
   ["M9", 494.160, 282.428],
   ["M9", 494.160, 286.428],
   ["M9", 494.160, 290.428],
   ["M9", 494.160, 294.428],
-  ["M9", 494.160, 298.428],
   ["M9", 544.160, 282.428],
   ["M9", 544.160, 286.428],
   ["M9", 544.160, 290.428],
   ["M9", 544.160, 294.428],
-  ["M9", 544.160, 298.428],
   ["M9", 594.160, 282.428],
   ["M9", 594.160, 286.428],
   ["M9", 594.160, 290.428],
   ["M9", 594.160, 294.428],
-  ["M9", 594.160, 298.428],
 ]

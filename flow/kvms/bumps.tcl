@@ -55,7 +55,7 @@ if {$x_start < $bump_pad / 2 || $x_start + ($columns - 1) * $half > $die_width -
 }
 
 set sources [open $reports/power_sources.toml w]
-puts $sources "# Bump feed points of the kvms grid, written by flow/kvms/power.tcl"
+puts $sources "# Bump feed points of the kvms grid, written by flow/kvms/bumps.tcl"
 puts $sources "\[power\]"
 set bumps [open $reports/bumps.txt w]
 foreach net {VDD VSS} parity {0 1} {

@@ -115,7 +115,8 @@ the top-level testbench.
        write data runs once from the west, and M6 over the bank row is free
        for long buses. The cut is then about 1,100 wires (60%).
      - the top's global route, with no overflow on any layer and the
-       congestion map kept with the record (run ``top-route-global``)
+       congestion map kept with the record (runs ``top-route-global`` and
+       ``top-route-global-2``)
    * - R12
      - With the bank's datapath gated while idle, registers behind the gate get
        no edge during reset and keep X, and a read that reaches an idle bank
@@ -137,8 +138,10 @@ the top-level testbench.
      - 0.75% inside a bank and 2.25% at the top, with each rail's feed points
        at most 50 um apart along the straps under each pad.
      - ``signoff`` ir check at both levels: the bank drops 0.264% of its
-       0.75% (run ``bank-signoff-2``), the top's check waits for its routed
-       database
+       0.75% (run ``bank-signoff-3``). At the top the check reads 7.35%,
+       all of it at the one node where it puts each bank's 59.5 mW, while
+       the top's own cells see 0.65% (run ``top-signoff-1``), so the top is
+       open
    * - R14
      - A reset comes in mid-traffic while the sequencer holds a gather on
        ``desc_valid``. After the clear the gather is accepted first, with

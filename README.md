@@ -23,8 +23,10 @@ in [runs/](runs/runs.rst).
 
 The design is **not signed off** as a whole. The bank partition `kvms_bank`
 is: routed to GDS, with one timing ECO, its full sign-off run gives SIGNOFF
-PASS (run `bank-signoff-3`). The top is through clock tree and global route,
-and its detailed route, GDS and sign-off run are open. The RTL was frozen at
+PASS (run `bank-signoff-3`). The top is routed to GDS with the banks merged,
+and its first full sign-off run (run `top-signoff-1`) fails on timing (-50.6
+ps setup at SS, -25.1 ps hold at FF), slew and port buffers, and on IR drop as
+the check models a hardened block (a tool item, see below). The RTL was frozen at
 commit 116d285 and changed once since, at ebc1aae, for two findings of the
 design review (R14, R16) shown by failing tests (see the plan's section on RTL
 freeze and outline). Every open item stands in `signoff/pending` with its
@@ -36,8 +38,8 @@ figure.
 | First line after descriptor | at most 16 cycles | 15 | `bank-signoff-3` | 631e2e6 |
 | kv_clk 850 MHz setup at SS, bank | met | +3.6 ps | `bank-signoff-3` | 631e2e6 |
 | Hold at FF, bank | met | +0.7 ps | `bank-signoff-3` | 631e2e6 |
-| kv_clk setup at SS, top | met | -37.6 ps at global route | `top-route-global` | 536ba90 |
-| Hold at FF, top | met | -39.1 ps at global route | `top-route-global` | 536ba90 |
+| kv_clk setup at SS, top | met | -50.6 ps on 54 endpoints | `top-signoff-1` | 7553d5f |
+| Hold at FF, top | met | -25.1 ps on 197 endpoints | `top-signoff-1` | 7553d5f |
 | Placed setup WNS at SS | no worse than -59 ps | bank +45.2 ps, top +30.0 ps | `bank-place`, `top-place` | a8d54f5 |
 | scan_clk 100 MHz, shift | met | bank +8.83 ns | `bank-signoff-3` | 631e2e6 |
 | Partition utilization | 54% starting | 53.6% at floorplan, 56.7% routed | `bank-place`, `bank-signoff-3` | 631e2e6 |
@@ -46,15 +48,16 @@ figure.
 | South-edge pins in the written order | about 2,400 | 2,406 of 2,406 in order | `top-place` | a8d54f5 |
 | Layers | bank M1-M5, top M1-M7, M8/M9 power | bank wires M2-M5 only | `bank-signoff-3` | 631e2e6 |
 | SLVT share | at most 25% | 0% | `top-place` (make check-targets) | a8d54f5 |
-| Static IR drop | bank 0.75%, top 2.25% | bank 0.264%, top open | `bank-signoff-3` | 631e2e6 |
-| Port-register skew | within 5% of the period | bank 13.2 ps, top 37.7 ps at global route | `bank-signoff-3`, `top-route-global` | 631e2e6 |
-| Layer RC correlation | 5% median, 10% per layer | bank 1.9% median, layers up to 55% off: open | `bank-route` (make check-targets) | 32e9ea9 |
-| Stage margins | extracted within 30 ps of global route | bank +5.4 ps, top open | `bank-route` | 32e9ea9 |
+| Static IR drop | bank 0.75%, top 2.25% | bank 0.264%; top 7.35% at each bank's one current node, 0.65% at its own cells (tool item) | `bank-signoff-3`, `top-signoff-1` | 631e2e6, 7553d5f |
+| Port-register skew | within 5% of the period | bank 13.2 ps, top 39.0 ps | `bank-signoff-3`, `top-signoff-1` | 631e2e6, 7553d5f |
+| Layer RC correlation | 5% median, 10% per layer | median bank 1.7%, top 3.5%; layers up to 56% off: open | `bank-signoff-3`, `top-signoff-1` (make check-targets) | 7553d5f |
+| Stage margins | extracted within 30 ps of global route | bank -0.2 ps, top -22.0 ps; top's stage margins missed by up to 49 ps: open | `bank-signoff-3`, `top-signoff-1` (make check-targets) | 7553d5f |
 | Coverage | 90% lines and branches | 100% and 100% | `bank-signoff-3` | 631e2e6 |
 | Mutants | 85% and 70% | bank 86.7% and 95%, top 96.7% and 90% | `bank-signoff-3`, `make function` | 631e2e6, 243d3b7 |
-| Scan shift through every chain (own check) | every chain | 20 of 20 chains, 0 flops off a chain | make check-scan-bank, check-scan-top | 24f6114 |
-| No control output unknown after reset (own check) | none | 0 in 9 windows | make check-x-reset | cae1861 |
-| Cells | about 177,000 placed | 169,948 (bank 18,229, top 24,116) | `bank-place`, `top-place` | a8d54f5 |
+| Scan shift through every chain (own check) | every chain | 20 of 20 chains on the routed top, 0 flops off a chain | make check-scan-bank, check-scan-top | 7553d5f |
+| No control output unknown after reset (own check) | none | 0 in 9 windows | make check-x-reset | 7553d5f |
+| Flat timing of both levels (own check) | met | setup +16.1 ps at SS; hold -75.6 ps at SS, -47.1 ps at FF: open | `top-signoff-1` | 7553d5f |
+| Cells | about 177,000 placed | 169,948 placed (bank 18,229, top 24,116); 187,084 routed (bank 19,718, top 29,340) | `top-place`, `top-signoff-1` | a8d54f5, 7553d5f |
 
 Figures that rest on the SRAMs' typical-only timing view (derated 10%) and
 on their estimated power are estimates. The bench's surviving mutants are
@@ -64,6 +67,13 @@ a bank in one cycle and nothing that the interface fixes, and five in the
 bank's flip, clear, syndrome, check-bit and output-register logic. The
 directed runs of 631e2e6 and the exact ready edge after reset (243d3b7)
 killed those on a bank's flip position and on the reset synchronizer.
+
+One item stays open against the sign-off command itself. Its ir check adds
+each bank's power at a single node of the bank's 256 VDD pin shapes, so the
+top's figure is the drop of 85 mA through one via stack. The row in
+`signoff/pending` starts with `tool:`. The top's own cells in the same run see
+at most 0.65%, read from the check's `ir/VDD.voltage.csv`; an own check that
+spreads each bank's current over its pins has not been written yet.
 
 ## Tools
 

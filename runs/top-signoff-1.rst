@@ -17,14 +17,18 @@ electrical, ir), and every other failure was a pending row with nothing left
 under it, since those checks now pass. drc passes on the 385 windows that the
 deck drew (251,395 markers in the 15 rules that stock blocks break too are not
 judged), and levels reads the bank's PASS. With the stale rows removed and
-the feed points clipped (below), the run was repeated: RUN2_LINE
+the feed points clipped (below), the run was repeated at twelve jobs in 35
+minutes, and that is the recorded run (``--record``, at 1f8e401): **SIGNOFF
+OPEN**, 26 checks passed, open ir, slack and electrical, each on its pending
+row. The bank's run is PASS, so ``levels`` passes.
 
 =========================================== ==================================
 Figure                                      Value
 =========================================== ==================================
-die area, core area                         187,100 um², 183,020 um²
-top cells (area)                            29,340 placed (4,299 um²)
-wire length                                 996,870 um, M2 to M7
+die area, core area                         187,096 um², 183,019 um²
+top cells (area), utilization               29,340 placed (4,299 um²), 74.9% with the banks
+wire length                                 996,874 um, M2 to M7, 0 router markers
+clock latency, skew, port skew at SS        735 ps, 107 ps, 39.0 ps
 power on the workload                       494.1 mW (eight banks at 59.5 mW)
 mutants, top bench                          96.7% (29 of 30), control 90%
 coverage                                    100% of lines and branches

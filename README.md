@@ -24,9 +24,10 @@ in [runs/](runs/runs.rst).
 The design is **not signed off** as a whole. The bank partition `kvms_bank`
 is: routed to GDS, with one timing ECO, its full sign-off run gives SIGNOFF
 PASS (run `bank-signoff-3`). The top is routed to GDS with the banks merged,
-and its first full sign-off run (run `top-signoff-1`) fails on timing (-50.6
-ps setup at SS, -25.1 ps hold at FF), slew and port buffers, and on IR drop as
-the check models a hardened block (a tool item, see below). The RTL was frozen at
+and its first full sign-off run (run `top-signoff-1`) gives SIGNOFF OPEN: 26
+checks pass, and it stays open on timing (-50.6 ps setup at SS, -25.1 ps hold
+at FF), on slew and port buffers, and on IR drop as the check models a
+hardened block (a tool item, see below). The RTL was frozen at
 commit 116d285 and changed once since, at ebc1aae, for two findings of the
 design review (R14, R16) shown by failing tests (see the plan's section on RTL
 freeze and outline). Every open item stands in `signoff/pending` with its

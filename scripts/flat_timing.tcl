@@ -8,10 +8,13 @@ source $::env(TECH)/tech.tcl
 set mode $::env(SIGNOFF_MODE)
 set corners {SS FF}
 
-define_corners {*}$corners
+# Each corner is a scene whose parasitics are one named set: the top's SPEF
+# and the bank's SPEF once for each copy (-path). A read without a name
+# replaces the corner's whole set, so that only the last file read would count.
 foreach corner $corners {
-  foreach lib [concat $tech(libs,$corner,$tech(base_flavour)) $tech(sram_libs)] {
-    read_liberty -corner $corner $lib
+  set libs($corner) [concat $tech(libs,$corner,$tech(base_flavour)) $tech(sram_libs)]
+  foreach lib $libs($corner) {
+    read_liberty $lib
   }
 }
 read_verilog $::env(BANK_NETLIST)
@@ -31,10 +34,60 @@ proc read_parasitics {} {
         error "flat_timing: no parasitics $file"
       }
     }
-    read_spef -corner $corner [string map [list CORNER $corner] $::env(TOP_SPEF)]
+    read_spef -name flat_$corner [string map [list CORNER $corner] $::env(TOP_SPEF)]
     foreach bank $::banks {
-      read_spef -corner $corner -path $bank [string map [list CORNER $corner] $::env(BANK_SPEF)]
+      read_spef -name flat_$corner -path $bank [string map [list CORNER $corner] $::env(BANK_SPEF)]
     }
+  }
+}
+
+# Every driver with a load must carry parasitics in each scene: a driver
+# with none (a clock tree's dummy load, a tie cell's spare output, an unread
+# input port) may stay unannotated, any other stops the script.
+proc check_annotation {} {
+  foreach corner $::corners {
+    set file $::env(SDC_COPY).annotation_$corner.txt
+    report_parasitic_annotation -name flat_$corner -report_unannotated > $file
+    set handle [open $file]
+    set lines [split [string trim [read $handle]] \n]
+    close $handle
+    set found ""
+    set loaded 0
+    foreach line $lines {
+      set line [string trim $line]
+      if {[regexp {^Found (\d+) unannotated drivers} $line -> count]} {
+        set found $count
+        continue
+      }
+      if {$line eq "" || [string match {Found * partially unannotated drivers.} $line]} {
+        continue
+      }
+      set pin [get_pins -quiet $line]
+      if {$pin ne ""} {
+        set net [get_nets -quiet -of_objects $pin]
+      } elseif {[get_ports -quiet $line] ne ""} {
+        # a port's net carries the port's name
+        set net [get_nets -quiet $line]
+      } else {
+        error "flat_timing: unparsed line in $file: $line"
+      }
+      if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+                        + [llength [get_ports -quiet -of_objects $net -filter "direction == output"]] > 0} {
+        if {[incr loaded] <= 10} {
+          puts "flat_timing: no parasitics at $line in scene $corner"
+        }
+      }
+    }
+    if {$found eq ""} {
+      error "flat_timing: no count of unannotated drivers in $file"
+    }
+    if {$loaded > 0} {
+      error "flat_timing: $loaded drivers with loads have no parasitics in scene $corner"
+    }
+    if {[regexp {Found (\d+) partially} [join $lines \n] -> partial] && $partial > 0} {
+      error "flat_timing: $partial partially annotated drivers in scene $corner"
+    }
+    puts "flat_timing: scene $corner, $found drivers unannotated, none with a load"
   }
 }
 
@@ -78,6 +131,10 @@ proc ::clock_arrival::latencies {{skip {}}} {
 # registers' extracted clock arrival, and again after the constraints,
 # because the timer reads a load set after them wrongly until then.
 read_parasitics
+foreach corner $corners {
+  define_scene $corner -mode [sta::cmd_mode_name] -liberty $libs($corner) -spef flat_$corner
+}
+check_annotation
 set ::clock_tree_built 1
 read_sdc [top_registers_sdc $::env(SDC)]
 read_parasitics

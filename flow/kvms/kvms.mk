@@ -227,7 +227,8 @@ flat-timing: $(KVMS_OUT)/10_final.odb
 		grep "^flat_timing:" $(FLAT_OUT)/$$mode.log || { tail -5 $(FLAT_OUT)/$$mode.log; status=1; }; \
 	done; exit $$status
 
-# The script must fail on constraints whose period is cut to 600 ps.
+# The script must fail on constraints whose period is cut to 600 ps, and on a
+# top SPEF without its nets.
 flat-timing-fail: $(KVMS_OUT)/10_final.odb
 	@mkdir -p $(FLAT_OUT)
 	sed -e 's/set period 1176/set period 600/' $(KVMS_SDC) > $(FLAT_OUT)/short_period.sdc
@@ -235,4 +236,10 @@ flat-timing-fail: $(KVMS_OUT)/10_final.odb
 		$(KVMS_STA) scripts/flat_timing.tcl \
 		> $(FLAT_OUT)/short_period.log 2>&1
 	grep "^flat_timing: FAIL func  SS setup" $(FLAT_OUT)/short_period.log
-	@echo "flat-timing-fail: the script failed on the cut period"
+	awk '{ print } /^\*END/ { exit }' $(KVMS_FINAL)/kvms_SS.spef > $(FLAT_OUT)/no_nets_SS.spef
+	cp $(FLAT_OUT)/no_nets_SS.spef $(FLAT_OUT)/no_nets_FF.spef
+	! SIGNOFF_MODE=func SDC=$(KVMS_SDC) SDC_COPY=$(FLAT_OUT)/no_nets_flat.sdc \
+		$(FLAT_ENV) TOP_SPEF=$(FLAT_OUT)/no_nets_CORNER.spef $(KVMS_STA) scripts/flat_timing.tcl \
+		> $(FLAT_OUT)/no_nets.log 2>&1
+	grep "drivers with loads have no parasitics in scene SS" $(FLAT_OUT)/no_nets.log
+	@echo "flat-timing-fail: the script failed on the cut period and on the top SPEF without nets"

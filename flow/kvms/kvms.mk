@@ -90,7 +90,7 @@ $(eval $(call kvms_stamp,pdn,$(KVMS_FLOW)/power.tcl $(KVMS_FLOW)/settings.tcl $(
 $(eval $(call kvms_stamp,global-place,$(KVMS_FLOW)/global_place.tcl $(KVMS_PLACED_SESSION),$(KVMS_TECH)/rc.tcl))
 $(eval $(call kvms_stamp,scan-chains,flow/common/scan_stitch.tcl flow/common/open.tcl $(KVMS_FLOW)/settings.tcl \
 	$(KVMS_TECH)/tech.tcl))
-$(eval $(call kvms_stamp,place,$(KVMS_FLOW)/place.tcl $(KVMS_PLACED_SESSION),$(KVMS_TECH)/rc.tcl))
+$(eval $(call kvms_stamp,place,$(KVMS_FLOW)/place.tcl $(KVMS_FLOW)/fanout_trees.tcl $(KVMS_PLACED_SESSION),$(KVMS_TECH)/rc.tcl))
 $(eval $(call kvms_stamp,cts,$(KVMS_FLOW)/cts.tcl $(KVMS_FLOW)/clock.tcl $(KVMS_REPORT) $(KVMS_ROUTED_SESSION),$(KVMS_TECH)/rc.tcl))
 $(eval $(call kvms_stamp,taps,$(KVMS_FLOW)/taps.tcl $(KVMS_FLOW)/clock.tcl $(KVMS_REPORT) $(KVMS_ROUTED_SESSION),$(KVMS_TECH)/rc.tcl))
 $(eval $(call kvms_stamp,route-global,$(KVMS_FLOW)/route_global.tcl $(KVMS_FLOW)/clock.tcl $(KVMS_REPORT) $(KVMS_ROUTED_SESSION),$(KVMS_TECH)/rc.tcl))

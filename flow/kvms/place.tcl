@@ -1,6 +1,7 @@
 # kvms placement repair, legalization and the placed timing report
 
 source [file join [file dirname [info script]] open.tcl]
+source [file join [file dirname [info script]] fanout_trees.tcl]
 
 # unconstrained endpoints stop the run
 sta::redirect_file_begin $reports/place_check_setup.rpt
@@ -12,34 +13,41 @@ if {[file size $reports/place_check_setup.rpt] > 0} {
 }
 
 # repair and legalize
-# Input ports that reach logic other than a register, a buffer or an
-# inverter get a buffer ahead of all their loads: in run top-signoff-1 the
-# electrical check found 21 input ports (desc_data[10] and on) that met logic
-# with nothing between. The clock ports are left to the tree.
+# Ports that meet logic other than a register, a buffer or an inverter get a
+# buffer between: in run top-signoff-1 the electrical check found 21 input
+# ports (desc_data[10] and on) that met logic with nothing between, and in
+# run top-signoff-2 six scan ports that met a bank's pin (scan_in[0] to [2]
+# into the banks' chains, scan_out[0] and on from them). A bank counts as
+# logic. The clock ports are left to the tree.
 set buffer_master [[ord::get_db] findMaster $port_buffer_cell]
 set buffered 0
 foreach port [$block getBTerms] {
   set net [$port getNet]
-  if {[$port getIoType] ne "INPUT" || $net eq "NULL" || [$port getName] in $clock_ports
-      || [$net getSigType] ni {SIGNAL}} {
+  if {$net eq "NULL" || [$port getName] in $clock_ports || [$net getSigType] ni {SIGNAL}} {
     continue
   }
   set logic 0
   foreach iterm [$net getITerms] {
     set master [[$iterm getInst] getMaster]
-    if {![$master isBlock] && ![$master isSequential] && ![string match {BUF*} [$master getName]]
-        && ![string match {INV*} [$master getName]]} {
+    set side [expr {[$port getIoType] eq "INPUT" ? [$iterm isInputSignal] : [$iterm isOutputSignal]}]
+    if {$side && ([$master isBlock] || (![$master isSequential] && ![string match {BUF*} [$master getName]]
+        && ![string match {INV*} [$master getName]]))} {
       set logic 1
     }
   }
-  if {$logic} {
+  if {$logic && [$port getIoType] in {INPUT OUTPUT}} {
     insert_buffer -net [$net getName] -buffer_cell [$buffer_master getName] \
       -location [list [expr {[[$port getBBox] xCenter] / double([$block getDbUnitsPerMicron])}] \
                       [expr {[[$port getBBox] yCenter] / double([$block getDbUnitsPerMicron])}]] \
       -buffer_name port_buf_[incr buffered]
   }
 }
-puts "place: $buffered input ports buffered"
+puts "place: $buffered ports buffered"
+
+# broadcast nets: trees by location in place of the placer's buffer chains
+set trees [fanout_trees $block $max_fanout $fanout_tree_group $fanout_tree_leaf_cell \
+  $fanout_tree_branch_cell [list [[[$block findBTerm $scan_enable_port] getNet] getName]]]
+puts "place: $trees nets given a buffer tree"
 
 # repair_design leaves a net under case analysis alone, so scan_en is freed
 # while its tree is built and held again for the reports.

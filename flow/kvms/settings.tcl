@@ -58,6 +58,12 @@ set bump_feed_step 4.0
 # placement
 set place_density 0.45
 set max_fanout 24
+# Nets over the fanout limit get a tree by location (fanout_trees.tcl): at
+# most fanout_tree_group loads a buffer, the strongest buffer nearest the
+# driver.
+set fanout_tree_group 16
+set fanout_tree_leaf_cell BUFx4f_ASAP7_75t_L
+set fanout_tree_branch_cell BUFx8_ASAP7_75t_L
 # In run top-signoff-1, 49 pins were over the 320 ps slew limit at SS after
 # detailed routing with 10% kept at global route; 20% is kept now.
 set slew_margin 20

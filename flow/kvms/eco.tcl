@@ -19,6 +19,39 @@ foreach name $timing_corners {
 }
 report_kvms_slack $reports/eco_slack.rpt "routed, before the ECO"
 
+# Register clock pins whose slew on the session's parasitics is above LIMIT
+# get a buffer of MASTER beside them, so that the long wire ends on the
+# buffer's input. Clock gates are left out: a buffer ahead of one delays all
+# its registers, and in a trial on the routed top of run top-signoff-2 the
+# buffer ahead of one write entry's gate cost 12 ps of hold at FF into that
+# entry. The table goes to FILE; the result is the number of buffers added.
+proc buffer_slow_clock_pins {limit master file} {
+  global block dbu
+  set handle [open $file w]
+  puts $handle [format "%-50s %10s" "clock pin" "slew ps"]
+  set added 0
+  foreach pin [get_pins -hierarchical */CLK] {
+    set slew [get_property $pin slew_max]
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$slew <= $limit || [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      continue
+    }
+    puts $handle [format "%-50s %10.1f" [get_full_name $pin] $slew]
+    lassign [$iterm getAvgXY] ok x y
+    if {!$ok} {
+      set box [[$iterm getInst] getBBox]
+      set x [$box xMin]
+      set y [$box yMin]
+    }
+    insert_buffer -net [get_nets -of_objects $pin] -load_pins $pin -buffer_cell [$master getName] \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name clkbuf_sink_[incr added]
+  }
+  close $handle
+  puts [exec cat $file]
+  return $added
+}
+
 # What each signal net connects, and each cell's master, before the edits
 proc net_pins {} {
   set found {}
@@ -32,10 +65,8 @@ proc net_pins {} {
 }
 set before [net_pins]
 set masters {}
-set places {}
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
-  dict set places [$inst getName] [$inst getLocation]
 }
 
 # repair
@@ -50,14 +81,33 @@ global_route -start_incremental
 # to 28 ps (run top-signoff-2), so the chains are set once more on the
 # routed wires. Only the chains' own nets change.
 report_kvms_clock $reports/eco_clock.rpt "routed, before the ECO"
+
+# clock pins with a slow slew
+# In run top-signoff-2 one register's clock pin, hung on a branch of the
+# local tree 40 um from its driver, had 66.9 ps of slew at TT against the
+# specification's 60 (73.2 ps at SS). A register's clock pin above
+# clock_pin_slew_ss at SS gets a buffer beside it.
+buffer_slow_clock_pins $clock_pin_slew_ss [[ord::get_db] findMaster $clock_pin_buffer_cell] \
+  $reports/eco_clock_pins.rpt
 balance_taps $reports/eco_taps.rpt
 
+# The new nets have no parasitics in this session, so repair sees their
+# wires as short: in the trial on the routed top of run top-signoff-2 it split
+# long wires with HB1xp67 delay cells, which then drove 30 fF at 580 ps of
+# slew. Slew and setup repair take buffers only; hold repair may use the
+# delay cells, with a margin that covers the new detailed route (the trial
+# missed hold at FF by up to 12 ps after it, with 5 ps kept).
+# The hold margin of this stage is its own.
+set eco_hold_margin 15
+set delay_cells [get_lib_cells -quiet */HB*]
+set_dont_use $delay_cells
 repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100
+unset_dont_use $delay_cells
 set held [get_ports $scan_enable_port]
 unset_case_analysis $held
 set_false_path -hold -from $held
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
+repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 10
 set_case_analysis [expr {[info exists ::env(SIGNOFF_MODE)] && $::env(SIGNOFF_MODE) eq "shift"}] $held
 
 # Only new and resized cells are legalized, so that routed cells stay put.
@@ -76,7 +126,7 @@ foreach inst $locked {
 }
 check_placement
 
-# The nets whose pins changed, and those on resized cells, lose their wires.
+# The nets whose pins changed, and those on resized cells, for the log
 set after [net_pins]
 set touched {}
 dict for {name pins} $after {
@@ -94,60 +144,29 @@ foreach inst [$block getInsts] {
     }
   }
 }
-# The nets of cells beside new, resized or moved ones are routed again as
-# well: with only the touched nets unrouted, the router stopped with DRT-1231
-# (a pin without access point) on an untouched neighbour's pin.
-set changed {}
-set rows {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    continue
-  }
-  set name [$inst getName]
-  set box [$inst getBBox]
-  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
-  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]
-      || [dict get $places $name] ne [$inst getLocation]} {
-    lappend changed $inst
-  }
-}
-set reach [expr {round(1.0 * [$block getDbUnitsPerMicron])}]
-set neighbours 0
-foreach inst $changed {
-  set box [$inst getBBox]
-  foreach y [list [expr {[$box yMin] - [$box getDY]}] [$box yMin] [expr {[$box yMin] + [$box getDY]}]] {
-    if {![dict exists $rows $y]} {
-      continue
-    }
-    foreach entry [dict get $rows $y] {
-      lassign $entry x0 x1 other
-      if {$x1 < [$box xMin] - $reach || $x0 > [$box xMax] + $reach} {
-        continue
-      }
-      foreach iterm [$other getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && ![dict exists $touched [$net getName]]} {
-          dict set touched [$net getName] 1
-          incr neighbours
-        }
-      }
-    }
-  }
-}
-puts "eco: [llength $changed] cells new, resized or moved, $neighbours nets of their neighbours"
-
-foreach name [dict keys $touched] {
-  set wire [[$block findNet $name] getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "eco: [dict size $touched] nets routed again"
+puts "eco: [dict size $touched] nets with changed pins or cells"
 global_route -end_incremental
-file delete $reports/eco_drc.rpt
-if {[dict size $touched]} {
-  detailed_route -output_drc $reports/eco_drc.rpt -drc_report_iter_step 5 -droute_end_iter $route_iterations -verbose 1
+
+# fill before the route, as in the routing stage
+filler_placement $tech(fill_cells)
+global_connect
+check_placement
+
+# Every signal and clock net loses its wires and is routed again on its
+# guides. With only the changed nets unrouted (582 in run top-signoff-2), the
+# router stopped after about 40 minutes with DRT-1231 (a pin without access
+# point) on an untouched register beside a new buffer; the guides of the
+# unchanged nets are those the routed top was built on.
+set unrouted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr unrouted
+  }
 }
+puts "eco: $unrouted nets routed again"
+file delete $reports/eco_drc.rpt
+detailed_route -output_drc $reports/eco_drc.rpt -drc_report_iter_step 5 -droute_end_iter $route_iterations -verbose 1
 set markers 0
 if {[file exists $reports/eco_drc.rpt]} {
   set handle [open $reports/eco_drc.rpt]
@@ -155,7 +174,4 @@ if {[file exists $reports/eco_drc.rpt]} {
   close $handle
 }
 puts "eco: $markers router markers left"
-filler_placement $tech(fill_cells)
-global_connect
-check_placement
 write_db $::env(OUT)

@@ -95,6 +95,11 @@ set max_bank_insertion 600.0
 set cts_setup_margin 20
 set route_setup_margin 10
 set hold_margin 5
+# ECO: a register or clock-gate clock pin over this slew at SS gets a buffer
+# beside it; the specification holds clock pins to 60 ps at TT, which was
+# 73.2 ps at SS on the worst one (run top-signoff-2).
+set clock_pin_slew_ss 66
+set clock_pin_buffer_cell BUFx4_ASAP7_75t_L
 # Bank input pins set no slew limit, so the write data reached u_bank7 with
 # a slew of 1.1 ns after global routing. Wires are split at this length, the
 # plan's repeater spacing.

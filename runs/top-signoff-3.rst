@@ -64,8 +64,10 @@ pin was over 66 ps. It routed 30,241 nets again in 48 minutes to 0 markers.
 
 Its own view of setup (+13.6 ps) did not hold: the nets of cells that repair
 resizes or adds carry no parasitics in that session (EST-0027), so their wires
-look short, and the same four paths read -63.9 ps on the new extraction. The
-worst runs from the arbiter at tap 3 to the bank request registers at tap 5::
+look short, and the same four paths read -63.9 ps on the new extraction
+(``bank_req_addr[57]``, ``[55]``, ``[56]`` and ``[58]``: -63.9, -45.2, -29.6
+and -11.5 ps). The worst runs from the arbiter at tap 3 to the bank request
+registers at tap 5::
 
     u_arbiter.ready[6]/CLK            801.6   (tap 3, five chain stages)
     u_arbiter.ready[6]/QN             875.5
@@ -78,6 +80,18 @@ worst runs from the arbiter at tap 3 to the bank request registers at tap 5::
 
 Hold now passes at every corner, and the clock pin slew item passes (37.0 ps
 at TT, was 66.9 ps), without any buffer from the ECO.
+
+A second ECO round was tried on this run's extraction, outside the flow: slew
+repair (42 buffers), setup repair with a 40 ps margin (14 resized cells and 15
+pin swaps, +18.7 ps in its own view) and hold repair (104 buffers), then all
+33,359 nets routed again to 0 markers. On its extraction setup at SS read
+-69.2 ps on the same four endpoints (TNS -0.13 ns) and hold +14.1 ps at FF.
+It was not adopted: a repair that cannot see the parasitics of the nets it
+changes does not close these paths.
+
+The one pin over the slew limit is ``_20348_/A2`` (335.4 ps at SS), the only
+load of ``u_bank2``'s ``ret_data[99]``, whose output drives 29.8 fF of wire
+to the return mux (43.5 fF in all). Neither repair buffered it.
 
 Sign-off
 --------

@@ -213,9 +213,11 @@ def write_fault(args):
             setup = pin in pins
         elif re.match(r"^\s*timing_type\s*:", line):
             setup = False
-        match = re.match(r'^(\s*values\(")(-?[0-9.]+)("\);.*)$', line)
+        # a scalar or a table over the input's transition
+        match = re.match(r'^(\s*values\(")(-?[0-9.]+(?:,\s*-?[0-9.]+)*)("\);.*)$', line)
         if setup and match:
-            lines[number] = f"{match.group(1)}{float(match.group(2)) + args.setup:.5f}{match.group(3)}"
+            moved = [f"{float(value) + args.setup:.5f}" for value in match.group(2).split(",")]
+            lines[number] = f"{match.group(1)}{', '.join(moved)}{match.group(3)}"
             changed += 1
     if changed != 2 * len(pins):
         sys.exit(f"abstract_compare: changed {changed} setup values in {args.lib}, expected a rise and a fall per pin")

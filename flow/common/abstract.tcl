@@ -54,30 +54,34 @@ if {$corner eq "SS"} {
 # write_timing_model sets the derates aside, so its setup and hold values are
 # nominal, and the parent's derates reach only the clock-to-output arcs. The
 # values are written again from this session's required times at each input,
-# which carry the derates. Setup is taken at 15 ps of input slew, about what
-# a BUFx4 gives into a bank pin, and hold at an ideal edge, so that the one
-# value of each is on the safe side of the slews that the parent drives. No
-# driving cell is set, since its delay would be counted into the checks. The
-# parent adds its uncertainty itself.
-set_input_transition -max 15 [all_inputs -no_clocks]
-set_input_transition -min 0 [all_inputs -no_clocks]
+# which carry the derates. Each check is a table over the input's own
+# transition: a single value taken at a sharp edge read 22.6 ps of setup at
+# u_bank7/req_wdata[200] where the flat top, behind 500 um of wire and two
+# hold buffers, needed about 50 ps more (run top-signoff-4). The parent looks
+# the check up at the slew that its wire gives the pin, so its repair sees
+# what a slow edge costs. No driving cell is set, since its delay would be
+# counted into the checks. The parent adds its uncertainty itself.
+set slews {5 20 40 80 160 320}
 set_clock_uncertainty -setup 0 [all_clocks]
 set_clock_uncertainty -hold 0 [all_clocks]
 set clock [lindex [all_clocks] 0]
 set period [get_property $clock period]
 set checks {}
-foreach port [all_inputs -no_clocks] {
-    set pin [sta::get_port_pin $port]
-    foreach rf {rise fall} {
-        set late [get_property $pin slack_max_$rf]
-        set early [get_property $pin slack_min_$rf]
-        if {[string is double -strict $late] && abs($late) < 1e6} {
-            dict set checks [get_full_name $port] setup $rf \
-                [expr {$period - [get_property $pin arrival_max_$rf] - $late}]
-        }
-        if {[string is double -strict $early] && abs($early) < 1e6} {
-            dict set checks [get_full_name $port] hold $rf \
-                [expr {[get_property $pin arrival_min_$rf] - $early}]
+foreach slew $slews {
+    set_input_transition $slew [all_inputs -no_clocks]
+    foreach port [all_inputs -no_clocks] {
+        set pin [sta::get_port_pin $port]
+        foreach rf {rise fall} {
+            set late [get_property $pin slack_max_$rf]
+            set early [get_property $pin slack_min_$rf]
+            if {[string is double -strict $late] && abs($late) < 1e6} {
+                dict lappend checks [list [get_full_name $port] setup $rf] \
+                    [format %.5f [expr {$period - [get_property $pin arrival_max_$rf] - $late}]]
+            }
+            if {[string is double -strict $early] && abs($early) < 1e6} {
+                dict lappend checks [list [get_full_name $port] hold $rf] \
+                    [format %.5f [expr {[get_property $pin arrival_min_$rf] - $early}]]
+            }
         }
     }
 }
@@ -89,25 +93,37 @@ set pin ""
 set check ""
 set rf ""
 set written 0
+set template 0
 set result {}
 foreach line $lines {
+    if {!$template && [regexp {^(\s*)lu_table_template\(} $line -> indent]} {
+        lappend result "${indent}lu_table_template(constraint_slew) \{"
+        lappend result "${indent}  variable_1 : constrained_pin_transition;"
+        lappend result "${indent}  index_1(\"[join $slews {, }]\");"
+        lappend result "${indent}\}"
+        set template 1
+    }
     if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
         set check ""
     } elseif {[regexp {^\s*timing_type\s*:\s*(setup|hold)_rising} $line -> check]} {
     } elseif {[regexp {^\s*timing_type\s*:} $line]} {
         set check ""
-    } elseif {[regexp {^\s*(rise|fall)_constraint} $line -> rf]} {
+    } elseif {$check ne "" && [regexp {^(\s*)(rise|fall)_constraint\(scalar\)(.*)$} $line -> indent rf tail]} {
+        set line "$indent${rf}_constraint(constraint_slew)$tail"
     } elseif {$check ne "" && [regexp {^(\s*values\(")[-0-9.]+("\);.*)$} $line -> head tail]} {
-        if {![dict exists $checks $pin $check $rf]} {
-            error "abstract: no derated $check time for $pin $rf"
+        set key [list $pin $check $rf]
+        if {![dict exists $checks $key] || [llength [dict get $checks $key]] != [llength $slews]} {
+            error "abstract: no derated $check table for $pin $rf"
         }
-        set line [format "%s%.5f%s" $head [dict get $checks $pin $check $rf] $tail]
+        set line "$head[join [dict get $checks $key] {, }]$tail"
         incr written
     }
     lappend result $line
 }
+if {!$template} {
+    error "abstract: no table template in $lib"
+}
 set handle [open $lib w]
 puts -nonewline $handle [join $result \n]
 close $handle
-puts "abstract: $written setup and hold values written with derates"
-
+puts "abstract: $written setup and hold tables over [llength $slews] input slews written with derates"

@@ -11,28 +11,6 @@ set dbu [$block getDbUnitsPerMicron]
 set spine_master [[ord::get_db] findMaster $tech(cts_root_buffer)]
 set delay_master [[ord::get_db] findMaster [lindex $tech(cts_buffers) 0]]
 
-# bank insertion
-# The bank's view gives the insertion of its registers as the min and max
-# clock tree path of clk, and we take the midpoint. A view of the placed bank
-# has an ideal clock and is refused.
-proc bank_insertion {corner} {
-  global bank_views
-  set handle [open $bank_views/kvms_bank_$corner.lib]
-  set text [read $handle]
-  close $handle
-  set values {}
-  foreach side {min max} {
-    set pattern "timing_type : ${side}_clock_tree_path;\\s*cell_rise\\(scalar\\)\\s*.\\s*values\\(\"(\[0-9.]+)\""
-    if {![regexp $pattern $text -> value]} {
-      error "cts: no ${side}_clock_tree_path on clk in $bank_views/kvms_bank_$corner.lib"
-    }
-    lappend values $value
-  }
-  if {[lindex $values 1] > $::max_bank_insertion} {
-    error "cts: $bank_views/kvms_bank_$corner.lib has an insertion of [lindex $values 1] ps, a view without a clock tree"
-  }
-  return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
-}
 set insertion [bank_insertion SS]
 puts [format "cts: bank insertion %.1f ps at SS" $insertion]
 

@@ -2,7 +2,15 @@
 
 set timing_corners {SS TT FF}
 set ::clock_tree_built 1
+# The constraints are read after the extraction: their port budgets count
+# from the register nearest the mean clock arrival, and picked on the
+# routing estimate that register read hold at FF -10.4 ps on 195 input
+# ports where sign-off, which reads the parasitics first, read +9.0 ps
+# (run top-signoff-4).
+set sdc $::env(SDC)
+set ::env(SDC) /dev/null
 source [file join [file dirname [info script]] open.tcl]
+set ::env(SDC) $sdc
 source [file join [file dirname [info script]] report.tcl]
 source [file join [file dirname [info script]] .. common extraction.tcl]
 set final [file join [file dirname $::env(OUT)] final]
@@ -20,6 +28,12 @@ write_verilog -remove_cells [concat $tech(fill_cells) $tech(tap_cell)] $final/kv
 extract_routed $tech(platform)
 foreach name $timing_corners {
   write_spef $final/kvms_$name.spef
+  read_spef -corner $name $final/kvms_$name.spef
+}
+read_sdc $sdc
+# The timer reads a load set after the parasitics wrongly until they are read
+# again.
+foreach name $timing_corners {
   read_spef -corner $name $final/kvms_$name.spef
 }
 

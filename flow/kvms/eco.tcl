@@ -6,7 +6,14 @@ set ::clock_tree_built 1
 source [file join [file dirname [info script]] open.tcl]
 source [file join [file dirname [info script]] report.tcl]
 source [file join [file dirname [info script]] clock.tcl]
-file delete $reports/eco_slack.rpt $reports/eco_clock.rpt $reports/eco_taps.rpt
+# Rounds: ECO_NAME names the round's reports (eco, eco2). A later round
+# repairs what the first one's new route left, on that route's extraction,
+# and keeps the database as it is when that extraction meets setup and hold
+# at every corner. In run top-signoff-4 the single round's own view read
+# +11.8 ps and its new route's extraction -26.0 ps, since every net is
+# routed again.
+set eco_name [expr {[info exists ::env(ECO_NAME)] ? $::env(ECO_NAME) : "eco"}]
+file delete $reports/${eco_name}_slack.rpt $reports/${eco_name}_clock.rpt $reports/${eco_name}_taps.rpt
 set dbu [$block getDbUnitsPerMicron]
 set delay_master [[ord::get_db] findMaster [lindex $tech(cts_buffers) 0]]
 
@@ -17,7 +24,17 @@ set delay_master [[ord::get_db] findMaster [lindex $tech(cts_buffers) 0]]
 foreach name $timing_corners {
   read_spef -corner $name $::env(SPEF)
 }
-report_kvms_slack $reports/eco_slack.rpt "routed, before the ECO"
+report_kvms_slack $reports/${eco_name}_slack.rpt "routed, before the ECO"
+if {$eco_name ne "eco"} {
+  set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  if {$setup >= 0 && $hold >= 0} {
+    puts [format "%s: setup %.1f ps and hold %.1f ps met on the extraction, database kept" $eco_name $setup $hold]
+    write_db $::env(OUT)
+    exit
+  }
+  puts [format "%s: setup %.1f ps, hold %.1f ps on the extraction, repair" $eco_name $setup $hold]
+}
 
 # Register clock pins whose slew on the session's parasitics is above LIMIT
 # get a buffer of MASTER beside them, so that the long wire ends on the
@@ -91,7 +108,7 @@ foreach name $timing_corners {
 # Every global route moved the spine's wires, and with them the taps, by up
 # to 28 ps (run top-signoff-2), so the chains are set once more on the
 # routed wires. Only the chains' own nets change.
-report_kvms_clock $reports/eco_clock.rpt "routed, before the ECO"
+report_kvms_clock $reports/${eco_name}_clock.rpt "routed, before the ECO"
 
 # clock pins with a slow slew
 # In run top-signoff-2 one register's clock pin, hung on a branch of the
@@ -99,8 +116,8 @@ report_kvms_clock $reports/eco_clock.rpt "routed, before the ECO"
 # specification's 60 (73.2 ps at SS). A register's clock pin above
 # clock_pin_slew_ss at SS gets a buffer beside it.
 buffer_slow_clock_pins $clock_pin_slew_ss [[ord::get_db] findMaster $clock_pin_buffer_cell] \
-  $reports/eco_clock_pins.rpt
-balance_taps $reports/eco_taps.rpt
+  $reports/${eco_name}_clock_pins.rpt
+balance_taps $reports/${eco_name}_taps.rpt
 
 # The chains and the clock pins' buffers are edited outside the resizer, which
 # then stopped with EST-0104 (inconsistent parasitics state), so the estimate
@@ -128,7 +145,7 @@ unset_case_analysis $held
 set_false_path -hold -from $held
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 10
 set_case_analysis [expr {[info exists ::env(SIGNOFF_MODE)] && $::env(SIGNOFF_MODE) eq "shift"}] $held
-report_kvms_slack $reports/eco_slack.rpt "after repair, own view"
+report_kvms_slack $reports/${eco_name}_slack.rpt "after repair, own view"
 
 # Only new and resized cells are legalized, so that routed cells stay put.
 set locked {}
@@ -164,7 +181,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
-puts "eco: [dict size $touched] nets with changed pins or cells"
+puts "$eco_name: [dict size $touched] nets with changed pins or cells"
 global_route -end_incremental
 
 # fill before the route, as in the routing stage
@@ -184,14 +201,14 @@ foreach net [$block getNets] {
     incr unrouted
   }
 }
-puts "eco: $unrouted nets routed again"
-file delete $reports/eco_drc.rpt
-detailed_route -output_drc $reports/eco_drc.rpt -drc_report_iter_step 5 -droute_end_iter $route_iterations -verbose 1
+puts "$eco_name: $unrouted nets routed again"
+file delete $reports/${eco_name}_drc.rpt
+detailed_route -output_drc $reports/${eco_name}_drc.rpt -drc_report_iter_step 5 -droute_end_iter $route_iterations -verbose 1
 set markers 0
-if {[file exists $reports/eco_drc.rpt]} {
-  set handle [open $reports/eco_drc.rpt]
+if {[file exists $reports/${eco_name}_drc.rpt]} {
+  set handle [open $reports/${eco_name}_drc.rpt]
   set markers [regexp -all -line {^\s*violation type} [read $handle]]
   close $handle
 }
-puts "eco: $markers router markers left"
+puts "$eco_name: $markers router markers left"
 write_db $::env(OUT)

@@ -56,8 +56,8 @@ kvms-route-global: $(KVMS_OUT)/8_route_global.odb
 	@cat $(KVMS_REPORTS)/route_global_slack.rpt | head -12
 kvms-route: $(KVMS_OUT)/9_route.odb
 	@grep -E "Number of violations" $(KVMS_OUT)/logs/9_route.log | tail -1 || true
-kvms-eco: $(KVMS_OUT)/9_eco.odb
-	@cat $(KVMS_REPORTS)/eco_slack.rpt | head -12
+kvms-eco: $(KVMS_OUT)/9_eco2.odb
+	@cat $(KVMS_REPORTS)/eco_slack.rpt $(KVMS_REPORTS)/eco2_slack.rpt | head -24
 kvms-final: $(KVMS_OUT)/10_final.odb
 	@cat $(KVMS_REPORTS)/final_clock.rpt $(KVMS_REPORTS)/final_slack.rpt | head -60
 kvms-gds: $(KVMS_FINAL)/kvms.gds
@@ -74,7 +74,7 @@ define kvms_stage
 	$(or $(3),$(KVMS_ENV)) IN=$(2) OUT=$@.tmp $(KVMS_OPENROAD) $(1) > $(KVMS_OUT)/logs/$(notdir $(basename $@)).log 2>&1 \
 		|| { grep -v STA-1212 $(KVMS_OUT)/logs/$(notdir $(basename $@)).log | tail -20; exit 1; }
 	@mv $@.tmp $@
-	@grep -E "^(floorplan|scan_swap|power|scan_stitch|place|cts|route|eco|final):" $(KVMS_OUT)/logs/$(notdir $(basename $@)).log || true
+	@grep -E "^(floorplan|scan_swap|power|scan_stitch|place|cts|route|eco|eco2|final):" $(KVMS_OUT)/logs/$(notdir $(basename $@)).log || true
 endef
 
 # stamps: stage name, the files whose content the stage depends on, and
@@ -141,20 +141,26 @@ $(KVMS_OUT)/9_route.odb: $(KVMS_OUT)/8_route_global.odb $(KVMS_STAMPS)/kvms-rout
 	$(call kvms_stage,$(KVMS_FLOW)/route.tcl,$(KVMS_OUT)/8_route_global.odb)
 
 # Timing ECO on the routed top, on its own extraction, which runs in a
-# session of its own since it drops the router's patches.
-# Its log is 9_extract.log, so that the route's own log stays.
-$(KVMS_OUT)/9_route.spef: $(KVMS_OUT)/9_route.odb $(KVMS_STAMPS)/kvms-extract
+# session of its own since it drops the router's patches. The ECO runs twice:
+# the second round repairs what the first one's new route left, on that
+# route's extraction, or keeps the database when that extraction meets
+# timing. The extraction's log is STAGE_extract.log, so that the stage's own
+# log stays.
+$(KVMS_OUT)/9_%.spef: $(KVMS_OUT)/9_%.odb $(KVMS_STAMPS)/kvms-extract
 	@mkdir -p $(KVMS_OUT)/logs
-	$(KVMS_ENV) IN=$(KVMS_OUT)/9_route.odb OUT=$@.tmp $(KVMS_OPENROAD) $(KVMS_FLOW)/extract.tcl \
-		> $(KVMS_OUT)/logs/9_extract.log 2>&1 || { tail -20 $(KVMS_OUT)/logs/9_extract.log; exit 1; }
+	$(KVMS_ENV) IN=$< OUT=$@.tmp $(KVMS_OPENROAD) $(KVMS_FLOW)/extract.tcl \
+		> $(KVMS_OUT)/logs/9_$*_extract.log 2>&1 || { tail -20 $(KVMS_OUT)/logs/9_$*_extract.log; exit 1; }
 	@mv $@.tmp $@
 
 $(KVMS_OUT)/9_eco.odb: $(KVMS_OUT)/9_route.odb $(KVMS_OUT)/9_route.spef $(KVMS_STAMPS)/kvms-eco
 	$(call kvms_stage,$(KVMS_FLOW)/eco.tcl,$(KVMS_OUT)/9_route.odb,$(KVMS_ENV) SPEF=$(KVMS_OUT)/9_route.spef)
 
+$(KVMS_OUT)/9_eco2.odb: $(KVMS_OUT)/9_eco.odb $(KVMS_OUT)/9_eco.spef $(KVMS_STAMPS)/kvms-eco
+	$(call kvms_stage,$(KVMS_FLOW)/eco.tcl,$(KVMS_OUT)/9_eco.odb,$(KVMS_ENV) SPEF=$(KVMS_OUT)/9_eco.spef ECO_NAME=eco2)
+
 # The final stage writes the database, DEF, netlist and SPEF per corner.
-$(KVMS_OUT)/10_final.odb: $(KVMS_OUT)/9_eco.odb $(KVMS_STAMPS)/kvms-final
-	$(call kvms_stage,$(KVMS_FLOW)/final.tcl,$(KVMS_OUT)/9_eco.odb)
+$(KVMS_OUT)/10_final.odb: $(KVMS_OUT)/9_eco2.odb $(KVMS_STAMPS)/kvms-final
+	$(call kvms_stage,$(KVMS_FLOW)/final.tcl,$(KVMS_OUT)/9_eco2.odb)
 
 # GDS from the final DEF, with the platform's cells and the routed bank's GDS
 # KLayout finds a relative LEF path from the DEF's folder, and with the bank's

@@ -459,7 +459,21 @@ A chain of delay buffers between each tap and its local tree sets when that
 tap's registers are clocked. The tree's stage balances the chains on the
 placement estimate, and a stage after the first global route sets them again
 on the routed wires, on which the taps had drifted 48 to 67 ps apart (runs
-``top-route-global`` and ``top-route-global-2``).
+``top-route-global`` and ``top-route-global-2``), as do the stage after global
+route's repair and each ECO round on theirs.
+
+A second chain between each tap node and the buffer of its bank's ``clk`` pin
+brings every bank to the latest tap node. The spine is balanced as drawn, but
+not as routed: in run ``top-signoff-4`` the net from the spine to taps 2 and 3
+took 146 um of wire for a 75 um span (26.3 fF against 9.4 fF on the same span
+at taps 0 and 1), and banks 2 and 3 were clocked 40 to 70 ps after the other
+six. The taps' registers are then balanced to the mean of all sixteen register
+groups, the eight taps and the eight banks (a bank's registers counted at its
+``clk`` pin plus its insertion), so that the skew between the top and the banks
+is split between the write data into the banks and the returns out of them.
+Balanced to the taps alone, the top's registers sat after the banks' on
+average, and the write data into ``u_bank7`` missed setup by 26.0 ps while the
+returns out of the banks kept 74 ps (run ``top-signoff-4``).
 
 Floorplan
 ---------
@@ -724,6 +738,16 @@ tree stage puts there cost three times as much at SS as they give at FF. A
 delay cell on a path below the setup margin whose hold has room steps down to
 the next smaller delay cell (``flow/kvms_bank/hold_buffers.tcl``), since
 ``repair_timing`` never takes a hold buffer back.
+
+The bank's abstract gives each input's setup and hold as a table over the
+input's own transition, 5 to 320 ps, measured with the derates in the bank's
+session (``flow/common/abstract.tcl``). With one value taken at a 15 ps edge,
+the top saw 22.6 ps of setup at ``u_bank7/req_wdata[200]`` where the flat top
+needed about 50 ps more, since inside the bank the data passes two hold
+buffers whose delay grows with the edge that the top's 500 um wire delivers
+(run ``top-signoff-4``: -26.0 ps in the top, -77.3 ps flat). The table rises
+from 1.9 to 69.6 ps of setup on that pin between 5 and 320 ps of slew at SS,
+so the top's repair now sees what a slow edge at a bank pin costs.
 
 Wire estimates
 ~~~~~~~~~~~~~~

@@ -91,7 +91,16 @@ remove_fillers
 foreach {layer adjustment} $routing_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -start_incremental
+# The first round's global route is incremental on the routing stage's full
+# route. A later round starts from the first round's database, whose guides
+# came from that incremental route with the tap chains edited inside it; there
+# the incremental route stopped at the first repair move with GRT-0703 (no
+# segment reaching a pin position, run top-signoff-5). A later round therefore
+# routes globally in full once its edits are legalized.
+set incremental [expr {$eco_name eq "eco"}]
+if {$incremental} {
+  global_route -start_incremental
+}
 
 # The placement estimate stands in for every net that the ECO changes, and
 # the extraction for every other one. With the extraction alone, repair saw
@@ -182,7 +191,11 @@ foreach inst [$block getInsts] {
   }
 }
 puts "$eco_name: [dict size $touched] nets with changed pins or cells"
-global_route -end_incremental
+if {$incremental} {
+  global_route -end_incremental
+} else {
+  global_route -congestion_report_file $reports/${eco_name}_congestion.rpt
+}
 
 # fill before the route, as in the routing stage
 filler_placement $tech(fill_cells)

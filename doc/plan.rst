@@ -739,15 +739,20 @@ delay cell on a path below the setup margin whose hold has room steps down to
 the next smaller delay cell (``flow/kvms_bank/hold_buffers.tcl``), since
 ``repair_timing`` never takes a hold buffer back.
 
-The bank's abstract gives each input's setup and hold as a table over the
-input's own transition, 5 to 320 ps, measured with the derates in the bank's
+The bank's abstract gives each input's setup as a table over the input's
+own transition, 5 to 320 ps, measured with the derates in the bank's
 session (``flow/common/abstract.tcl``). With one value taken at a 15 ps edge,
 the top saw 22.6 ps of setup at ``u_bank7/req_wdata[200]`` where the flat top
 needed about 50 ps more, since inside the bank the data passes two hold
 buffers whose delay grows with the edge that the top's 500 um wire delivers
 (run ``top-signoff-4``: -26.0 ps in the top, -77.3 ps flat). The table rises
 from 1.9 to 69.6 ps of setup on that pin between 5 and 320 ps of slew at SS,
-so the top's repair now sees what a slow edge at a bank pin costs.
+so the top's repair now sees what a slow edge at a bank pin costs. In run
+``top-signoff-5`` flat timing read these paths within 1.8 ps of the top's
+sign-off (-32.7 against -34.5 ps). Hold was written as a table too in that
+run and came out 3.5 to 7.2 ps optimistic at SS against the flat bank (make
+check-abstract), so it is one value again, taken at an ideal edge, its safe
+side.
 
 Wire estimates
 ~~~~~~~~~~~~~~

@@ -54,31 +54,34 @@ if {$corner eq "SS"} {
 # write_timing_model sets the derates aside, so its setup and hold values are
 # nominal, and the parent's derates reach only the clock-to-output arcs. The
 # values are written again from this session's required times at each input,
-# which carry the derates. Each check is a table over the input's own
+# which carry the derates. Each setup check is a table over the input's own
 # transition: a single value taken at a sharp edge read 22.6 ps of setup at
 # u_bank7/req_wdata[200] where the flat top, behind 500 um of wire and two
 # hold buffers, needed about 50 ps more (run top-signoff-4). The parent looks
 # the check up at the slew that its wire gives the pin, so its repair sees
-# what a slow edge costs. No driving cell is set, since its delay would be
-# counted into the checks. The parent adds its uncertainty itself.
+# what a slow edge costs. Hold stays one value, taken at an ideal edge: as a
+# table it came out 3.5 to 7.2 ps optimistic at SS against the flat bank
+# (make check-abstract, run top-signoff-5), and a sharp edge is its safe side.
+# No driving cell is set, since its delay would be counted into the checks.
+# The parent adds its uncertainty itself.
 set slews {5 20 40 80 160 320}
 set_clock_uncertainty -setup 0 [all_clocks]
 set_clock_uncertainty -hold 0 [all_clocks]
 set clock [lindex [all_clocks] 0]
 set period [get_property $clock period]
 set checks {}
-foreach slew $slews {
+foreach slew [concat 0 $slews] {
     set_input_transition $slew [all_inputs -no_clocks]
     foreach port [all_inputs -no_clocks] {
         set pin [sta::get_port_pin $port]
         foreach rf {rise fall} {
             set late [get_property $pin slack_max_$rf]
             set early [get_property $pin slack_min_$rf]
-            if {[string is double -strict $late] && abs($late) < 1e6} {
+            if {$slew > 0 && [string is double -strict $late] && abs($late) < 1e6} {
                 dict lappend checks [list [get_full_name $port] setup $rf] \
                     [format %.5f [expr {$period - [get_property $pin arrival_max_$rf] - $late}]]
             }
-            if {[string is double -strict $early] && abs($early) < 1e6} {
+            if {$slew == 0 && [string is double -strict $early] && abs($early) < 1e6} {
                 dict lappend checks [list [get_full_name $port] hold $rf] \
                     [format %.5f [expr {[get_property $pin arrival_min_$rf] - $early}]]
             }
@@ -109,11 +112,14 @@ foreach line $lines {
     } elseif {[regexp {^\s*timing_type\s*:} $line]} {
         set check ""
     } elseif {$check ne "" && [regexp {^(\s*)(rise|fall)_constraint\(scalar\)(.*)$} $line -> indent rf tail]} {
-        set line "$indent${rf}_constraint(constraint_slew)$tail"
+        if {$check eq "setup"} {
+            set line "$indent${rf}_constraint(constraint_slew)$tail"
+        }
     } elseif {$check ne "" && [regexp {^(\s*values\(")[-0-9.]+("\);.*)$} $line -> head tail]} {
         set key [list $pin $check $rf]
-        if {![dict exists $checks $key] || [llength [dict get $checks $key]] != [llength $slews]} {
-            error "abstract: no derated $check table for $pin $rf"
+        set count [expr {$check eq "setup" ? [llength $slews] : 1}]
+        if {![dict exists $checks $key] || [llength [dict get $checks $key]] != $count} {
+            error "abstract: no derated $check value for $pin $rf"
         }
         set line "$head[join [dict get $checks $key] {, }]$tail"
         incr written
@@ -126,4 +132,4 @@ if {!$template} {
 set handle [open $lib w]
 puts -nonewline $handle [join $result \n]
 close $handle
-puts "abstract: $written setup and hold tables over [llength $slews] input slews written with derates"
+puts "abstract: $written setup tables over [llength $slews] input slews and hold values written with derates"

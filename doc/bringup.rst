@@ -132,6 +132,13 @@ top-signoff-3       arbiter's grant crossing the strip inside  request registers
                     the arbitration cycle, -63.9 ps            through a second placement                   elsewhere
 bank-signoff-4      71 pins over the slew limit behind the     slew repair in the ECO and a second round    SIGNOFF PASS
                     pop select's buffer                                                                     (``bank-signoff-5``)
+top-signoff-4       flat timing 51 ps worse than the top on    the bank's input checks as tables over the   flat within 1.8 ps of
+                    the bank's write data (one setup value     input's transition                           the top (``top-signoff-5``)
+                    taken at a 15 ps edge)
+top-signoff-4       banks 2 and 3 clocked 40 to 70 ps after    a delay chain to each bank's ``clk`` pin     banks 17.2 ps apart
+                    the others, behind a detoured spine net                                                 (``top-signoff-5``)
+top-signoff-5       ``GRT-0703`` in the second ECO round's     a later round routes globally in full        round runs; its own view
+                    incremental route on the first's guides                                                 +6.2 ps, extracted -34.5
 =================== ========================================== ============================================ =========================
 
 Two lessons stand out. Every global route moved the top's clock spine and
@@ -140,7 +147,10 @@ each route (run ``top-signoff-2``). And a repair that cannot see the
 parasitics of the nets it changes does not close paths that are within a few
 tens of picoseconds. A repair that can see them still misses when the stage
 then routes every net again: the top's ECO read +11.8 ps and its new route
--26.0 ps (run ``top-signoff-4``).
+-26.0 ps (run ``top-signoff-4``). A second round that routes every net on a
+new global route misses its own view by as much: +6.2 ps against -34.5 ps
+(run ``top-signoff-5``), on a write-data net whose last piece of wire grew to
+46.8 fF and reached ``u_bank7`` at 478 ps of slew.
 
 Building the top's views brought up two more points about
 ``write_timing_model``. It sets the SDC's derates aside, so its arcs come out

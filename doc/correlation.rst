@@ -5,7 +5,7 @@ Each level is timed before routing on estimates and after routing on its own
 extraction, and the flow repairs at every stage with a margin for what the
 next one adds. The tables below give how far the estimates stood from the
 extraction, and what each stage left against its margin, in the final runs of
-both levels (``bank-signoff-5`` and ``top-signoff-4``). ``make check-targets``
+both levels (``bank-signoff-5`` and ``top-signoff-5``). ``make check-targets``
 measures the correlation and reads the stage reports. Paths that end at or
 start from an SRAM rest on its typical-only timing view, derated by 10%, so
 their figures are estimates.
@@ -26,19 +26,19 @@ Unit R in ohm/um and C in fF/um, as extracted, with the estimate's error:
 Layer Bank R            Bank C            Top R             Top C
 ===== ================= ================= ================= =================
 M2    29.9 (-0%)        0.160 (+4%)       29.7 (-0%)        0.196 (-6%)
-M3    31.3 (-0%)        0.164 (-2%)       31.4 (-0%)        0.160 (-4%)
-M4    17.8 (+0%)        0.165 (-1%)       17.9 (+0%)        0.206 (-8%)
-M5    18.8 (+0%)        0.188 (-0%)       18.3 (+5%)        0.178 (-3%)
-M6                                        11.5 (+3%)        0.215 (-1%)
-M7                                        10.6 (+4%)        0.106 (-1%)
+M3    31.3 (-0%)        0.164 (-2%)       31.4 (-0%)        0.158 (-3%)
+M4    17.8 (+0%)        0.165 (-1%)       17.9 (+0%)        0.207 (-8%)
+M5    18.8 (+0%)        0.188 (-0%)       18.3 (+5%)        0.171 (+0%)
+M6                                        11.5 (+3%)        0.218 (-3%)
+M7                                        10.8 (+2%)        0.097 (+8%)
 ===== ================= ================= ================= =================
 
 ================================ ==================== ====================
 Figure                           Bank                 Top
 ================================ ==================== ====================
-routed signal nets fitted        5,210                18,699
-median net-delay error           2.2% (2,510 nets)    2.1% (3,070 nets)
-run                              ``bank-signoff-5``   ``top-signoff-4``
+routed signal nets fitted        5,210                18,870
+median net-delay error           2.2% (2,510 nets)    2.0% (2,771 nets)
+run                              ``bank-signoff-5``   ``top-signoff-5``
 ================================ ==================== ====================
 
 Every figure of both levels is within the specification's 10%, and both
@@ -71,31 +71,34 @@ second ECO round, own view         5 / 12   +8.4 ps    0          +12.0 ps   0
 final, extracted                   0 / 5    +4.4 ps    0          +11.3 ps   0
 ================================== ======== ========== ========== ========== =========
 
-Top, run ``top-signoff-4``:
+Top, run ``top-signoff-5``:
 
 ================================== ======== ========== ========== ========== =========
 Stage                              Margin   SS setup   SS TNS     FF hold    FF TNS
 ================================== ======== ========== ========== ========== =========
-placed (ideal clocks)                       +4.0 ps    0
-tree, after repair                 20 / 5   +15.0 ps   0          +5.0 ps    0
-global route, taps set                      -38.7 ps   -102.5 ps  -11.1 ps   -103.1 ps
-global route, after repair         10 / 5   -25.6 ps   -123.0 ps  -50.9 ps   -7,218.8 ps
-routed and extracted, before ECO            -36.2 ps   -67.8 ps   -34.6 ps   -444.7 ps
-ECO, own view                      10 / 15  +11.8 ps   0          +15.0 ps   0
-final, extracted                   0 / 0    -26.0 ps   -36.9 ps   -10.4 ps   -544.0 ps
+placed (ideal clocks)                       +34.7 ps   0
+tree, after repair                 20 / 5   +19.9 ps   0          +4.9 ps    0
+global route, taps set                      -99.6 ps   -549.9 ps  -12.4 ps   -1,064.4 ps
+global route, after repair         10 / 5   -39.2 ps   -61.6 ps   -46.3 ps   -14,671.1 ps
+routed and extracted, before ECO            -51.2 ps   -307.6 ps  -35.5 ps   -1,700.4 ps
+first ECO round, own view          10 / 15  -2.3 ps    -2.3 ps    +15.0 ps   0
+first ECO round, extracted                  -19.6 ps   -19.6 ps   +8.4 ps    0
+second ECO round, own view         10 / 15  +6.2 ps    0          +15.0 ps   0
+final, extracted                   0 / 0    -34.5 ps   -116.7 ps  +4.6 ps    0
 ================================== ======== ========== ========== ========== =========
 
 The margin column gives setup and hold. Extracted setup came within 12.0 ps
-of global route's at the bank and within 0.4 ps at the top, against 30. The
+of global route's at the bank and within 4.7 ps at the top, against 30. The
 stages that miss their margin are open in ``signoff/pending``: the bank's
-global route (one write data input, -7.6 ps), the top's tree (+15.0 ps on a
-core's credit input to ``credits_home``) and the top's global route (-25.6 ps
-on ``wr_valid`` into the write entries' clock gates). The top's hold after
-global route's repair is taken again by the ECO, since the full route after
-the repair moves the taps.
+global route (one write data input, -7.6 ps), the top's tree (+19.9 ps on a
+core's credit input to ``credits_home``) and the top's global route (-39.2 ps
+on ``u_bank7/rst_n`` and the write data from the west end). The top's hold
+after global route's repair is taken again by the ECO, since the full route
+after the repair moves the taps.
 
 The ECO's own view rests on the extraction for every net that it leaves
 alone and the placement estimate for every net that it changes. At the bank
-it came within 3.1 to 19.8 ps of the next extraction, and at the top it was
-37.8 ps optimistic, because the top's ECO routes every net again and the new
+it came within 3.1 to 19.8 ps of the next extraction. At the top the first
+round came within 17.3 ps (37.8 ps in run ``top-signoff-4``), and the second,
+which routed every net globally again, missed by 40.7 ps, since the new
 route is not the one that was extracted.

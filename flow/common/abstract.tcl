@@ -65,6 +65,12 @@ if {$corner eq "SS"} {
 # No driving cell is set, since its delay would be counted into the checks.
 # The parent adds its uncertainty itself.
 set slews {5 20 40 80 160 320}
+# Each input pin carries the table's last transition as its limit, which is
+# also the kit cells' default_max_transition: beyond it the setup check would
+# be extrapolated. Without a limit, u_bank7/req_wdata[70] took a 478 ps edge
+# from 46.8 fF of wire that neither the top's repair nor sign-off's slew check
+# flagged (run top-signoff-5).
+set input_slew_limit [lindex $slews end]
 set_clock_uncertainty -setup 0 [all_clocks]
 set_clock_uncertainty -hold 0 [all_clocks]
 set clock [lindex [all_clocks] 0]
@@ -96,6 +102,7 @@ set pin ""
 set check ""
 set rf ""
 set written 0
+set limited 0
 set template 0
 set result {}
 foreach line $lines {
@@ -108,6 +115,10 @@ foreach line $lines {
     }
     if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
         set check ""
+    } elseif {[regexp {^(\s*)direction\s*:\s*input;} $line -> indent]} {
+        lappend result $line
+        set line "${indent}max_transition : $input_slew_limit;"
+        incr limited
     } elseif {[regexp {^\s*timing_type\s*:\s*(setup|hold)_rising} $line -> check]} {
     } elseif {[regexp {^\s*timing_type\s*:} $line]} {
         set check ""
@@ -132,4 +143,8 @@ if {!$template} {
 set handle [open $lib w]
 puts -nonewline $handle [join $result \n]
 close $handle
+if {$limited == 0} {
+    error "abstract: no input pin in $lib"
+}
 puts "abstract: $written setup tables over [llength $slews] input slews and hold values written with derates"
+puts "abstract: $limited input pins limited to $input_slew_limit ps of transition"

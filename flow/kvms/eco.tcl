@@ -91,16 +91,15 @@ remove_fillers
 foreach {layer adjustment} $routing_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-# The first round's global route is incremental on the routing stage's full
-# route. A later round starts from the first round's database, whose guides
-# came from that incremental route with the tap chains edited inside it; there
-# the incremental route stopped at the first repair move with GRT-0703 (no
-# segment reaching a pin position, run top-signoff-5). A later round therefore
-# routes globally in full once its edits are legalized.
-set incremental [expr {$eco_name eq "eco"}]
-if {$incremental} {
-  global_route -start_incremental
-}
+# Every round's global route is incremental on the routed top's guides, so
+# that the nets the ECO leaves alone keep their routes, the spine's among
+# them. A later round that routed globally in full moved the spine and the
+# write data, and its extraction read 40.7 ps below its own view (run
+# top-signoff-5). In that run the second round's incremental route had
+# stopped with GRT-0703 (no segment reaching a pin position) at repair's
+# first move, the removal of a buffer, whose two nets the router merges on
+# their stored guides; repair therefore removes no buffers in an ECO.
+global_route -start_incremental
 
 # The placement estimate stands in for every net that the ECO changes, and
 # the extraction for every other one. With the extraction alone, repair saw
@@ -144,10 +143,15 @@ foreach name $timing_corners {
 # hold at FF by up to 12 ps after it, with 5 ps kept). The hold margin of
 # this stage is its own.
 set eco_hold_margin 15
+# Setup repair keeps a margin of its own as well, over the gap between the
+# round's view and its new route's extraction: 17.3 ps in the first round of
+# run top-signoff-5, where repair to the route's 10 ps left the extraction at
+# -19.6 ps.
+set eco_setup_margin 25
 set delay_cells [get_lib_cells -quiet */HB*]
 set_dont_use $delay_cells
 repair_design -slew_margin $slew_margin
-repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffer_removal
 unset_dont_use $delay_cells
 set held [get_ports $scan_enable_port]
 unset_case_analysis $held
@@ -191,11 +195,7 @@ foreach inst [$block getInsts] {
   }
 }
 puts "$eco_name: [dict size $touched] nets with changed pins or cells"
-if {$incremental} {
-  global_route -end_incremental
-} else {
-  global_route -congestion_report_file $reports/${eco_name}_congestion.rpt
-}
+global_route -end_incremental
 
 # fill before the route, as in the routing stage
 filler_placement $tech(fill_cells)

@@ -60,6 +60,10 @@ set place_density 0.45
 # registers that end the arbitration cycle, placed at the arbiter
 set request_register_pattern {bank_req_[vaof]*}
 set arbiter_pattern {u_arbiter.*}
+# the register that takes every core's credit input through one AND tree,
+# placed at the centre of the credit inputs' own registers
+set credit_home_pattern {credits_home*}
+set credit_input_pattern {u_multicast.credit_pin*}
 set max_fanout 24
 # Nets over the fanout limit get a tree by location (fanout_trees.tcl): at
 # most fanout_tree_group loads a buffer, the strongest buffer nearest the

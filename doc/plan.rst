@@ -754,6 +754,13 @@ run and came out 3.5 to 7.2 ps optimistic at SS against the flat bank (make
 check-abstract), so it is one value again, taken at an ideal edge, its safe
 side.
 
+Each input pin of the abstract carries a transition limit of 320 ps, the
+table's last index and the kit cells' own ``default_max_transition``. Without
+it, the write data into ``u_bank7`` took a 478 ps edge off 46.8 fF of wire that
+neither the top's repair nor sign-off's slew check flagged, and the table was
+read beyond its range (run ``top-signoff-5``). With the limit, the top's repair
+ends each long wire into a bank on a buffer, and sign-off checks the pins.
+
 Wire estimates
 ~~~~~~~~~~~~~~
 
@@ -781,6 +788,27 @@ moved alone) to +4.3 ps,
 and the crossing is wire only, which the 273 ps estimate of the bank ports'
 table covers.
 
+Credit inputs
+~~~~~~~~~~~~~
+
+``credits_home`` takes every core's credit input in the same cycle through one
+AND tree, with the specification's 530 ps of the period spent outside. The
+eight credit pins lie 62.4 um apart along the south edge, from x = 158 to
+594 um. Left to the placer, the register sat at x = 198 um beside its one load
+in the sequencer, 397 um from core 7's pin, and missed setup by 19.0 ps behind
+two long wires and AND5 gates, while its output path kept 552.6 ps; the tree's
+repair could not mend it (RSZ-0062, run ``top-signoff-5``). The credit input
+registers are no guide to a better place, since the placer keeps them near the
+multicast logic as well (their centre at x = 214.8 um). The placement stage
+now holds ``credits_home`` at the credit pins' centre along the edge
+(x = 376 um), at the height of the credit input registers in the strip, as it
+holds the request registers at the arbiter, so that no credit wire is much
+longer than 220 um and the output takes the long wire instead.
+
+Hold repair after the tree can still take a path below the tree's setup
+margin (a hold buffer at ``wr_valid`` left +15.8 ps in a trial of this flow),
+so setup repair runs once more after it, with the hold buffers kept.
+
 Bank output loads
 ~~~~~~~~~~~~~~~~~
 
@@ -805,6 +833,18 @@ extraction alone, the top's ECO read +13.6 ps where the new extraction read
 -63.9 ps (run ``top-signoff-3``). The global route's estimate cannot stand in
 there, since the routes loaded with a routed database miss pins and repair
 stops on them (RSZ-0074).
+
+The top's ECO runs in two rounds. The second repairs what the first one's new
+route left, on that route's extraction, and keeps the database when the
+extraction meets setup and hold. Each round's global route is incremental on
+the guides of the route before it, so that the nets the ECO leaves alone,
+the spine's among them, keep their routes. A second round that routed in full
+moved the spine and the write data, and its extraction read 40.7 ps below its
+own view (run ``top-signoff-5``). Its incremental route had first stopped with
+GRT-0703 at repair's first move, the removal of a buffer, whose two nets the
+router merges on their stored guides, so the ECO's repair removes no buffers.
+Setup is repaired to 25 ps there, over the 17.3 ps by which the first round's
+view and its new route's extraction differed in that run.
 
 Size
 ----

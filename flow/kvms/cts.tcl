@@ -331,6 +331,12 @@ set_false_path -hold -from $held
 repair_timing -hold -hold_margin $hold_margin -setup_margin $cts_setup_margin -max_buffer_percent 40
 set_case_analysis [expr {[info exists ::env(SIGNOFF_MODE)] && $::env(SIGNOFF_MODE) eq "shift"}] $held
 
+# Hold repair still takes a path below the setup margin now and then: a hold
+# buffer at wr_valid left it at +15.8 ps (a trial of this flow on the placement
+# of run top-signoff-6). Setup repair runs once more around the hold buffers,
+# which it must not remove.
+repair_timing -setup -setup_margin $cts_setup_margin -repair_tns 100 -skip_buffer_removal
+
 detailed_placement
 check_placement
 global_connect

@@ -17,16 +17,15 @@ global_placement -timing_driven -density $place_density
 # while the whole placement runs again.
 set dbu [$block getDbUnitsPerMicron]
 
-# Registers matching PATTERN are set at the centre of the registers matching
-# ANCHOR, as the first placement left them, and held FIRM; the result is the
-# list of held cells.
-proc hold_at_centre {pattern anchor} {
-  global block dbu
+# The centre of the registers matching PATTERN, as the first placement left
+# them, in database units
+proc register_centre {pattern} {
+  global block
   set sum_x 0.0
   set sum_y 0.0
   set count 0
   foreach inst [$block getInsts] {
-    if {[string match $anchor [$inst getName]] && [[$inst getMaster] isSequential]} {
+    if {[string match $pattern [$inst getName]] && [[$inst getMaster] isSequential]} {
       lassign [$inst getLocation] x y
       set sum_x [expr {$sum_x + $x}]
       set sum_y [expr {$sum_y + $y}]
@@ -34,14 +33,19 @@ proc hold_at_centre {pattern anchor} {
     }
   }
   if {$count == 0} {
-    error "global_place: no register matches $anchor"
+    error "global_place: no register matches $pattern"
   }
-  set centre_x [expr {round($sum_x / $count)}]
-  set centre_y [expr {round($sum_y / $count)}]
+  return [list [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}] $count]
+}
+
+# Registers matching PATTERN are set at X Y (database units) and held FIRM;
+# the result is the list of held cells.
+proc hold_registers {pattern x y} {
+  global block dbu
   set held {}
   foreach inst [$block getInsts] {
     if {[string match $pattern [$inst getName]] && [[$inst getMaster] isSequential]} {
-      $inst setLocation $centre_x $centre_y
+      $inst setLocation $x $y
       $inst setPlacementStatus FIRM
       lappend held $inst
     }
@@ -49,22 +53,41 @@ proc hold_at_centre {pattern anchor} {
   if {[llength $held] == 0} {
     error "global_place: no register matches $pattern"
   }
-  puts [format "global_place: %d registers %s held at (%.1f, %.1f) um, the centre of %d registers %s" \
-    [llength $held] $pattern [expr {$centre_x / double($dbu)}] [expr {$centre_y / double($dbu)}] $count $anchor]
+  puts [format "global_place: %d registers %s held at (%.1f, %.1f) um" \
+    [llength $held] $pattern [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
   return $held
 }
-set held [hold_at_centre $request_register_pattern $arbiter_pattern]
 
-# credits_home at the credit inputs
+lassign [register_centre $arbiter_pattern] centre_x centre_y count
+puts "global_place: the centre of $count registers $arbiter_pattern"
+set held [hold_registers $request_register_pattern $centre_x $centre_y]
+
+# credits_home at the credit pins
 # Every core's credit input reaches credits_home through one AND tree in the
 # same cycle, with 530 ps of the period spent outside. Left to the placer,
 # the register sat at x = 198 um beside its one load in the sequencer, 397 um
 # from core 7's credit pin at the east end, and missed setup by 19.0 ps
 # behind buffers and AND5 gates across the strip, while its output path kept
-# 552.6 ps (run top-signoff-5, RSZ-0062 at the tree's repair). Held at the
-# centre of the credit input registers, which sit at their pins, it is at most
-# about 220 um from any pin, and its output takes the long wire instead.
-lappend held {*}[hold_at_centre $credit_home_pattern $credit_input_pattern]
+# 552.6 ps (run top-signoff-5, RSZ-0062 at the tree's repair). The credit
+# input registers are no guide: the placer keeps them near the multicast
+# logic too (their centre at x = 214.8 um). The register is held at the
+# credit pins' centre along the south edge, at the height of the credit
+# input registers in the strip, so that no credit wire is much longer than
+# 220 um, and its output takes the long wire instead.
+set sum_x 0.0
+set count 0
+foreach port [$block getBTerms] {
+  if {[string match $credit_port_pattern [$port getName]]} {
+    set sum_x [expr {$sum_x + [[$port getBBox] xCenter]}]
+    incr count
+  }
+}
+if {$count == 0} {
+  error "global_place: no port matches $credit_port_pattern"
+}
+lassign [register_centre $credit_input_pattern] credit_x credit_y
+puts "global_place: the centre of $count ports $credit_port_pattern"
+lappend held {*}[hold_registers $credit_home_pattern [expr {round($sum_x / $count)}] $credit_y]
 
 global_placement -timing_driven -density $place_density
 foreach inst $held {

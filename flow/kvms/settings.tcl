@@ -61,8 +61,10 @@ set place_density 0.45
 set request_register_pattern {bank_req_[vaof]*}
 set arbiter_pattern {u_arbiter.*}
 # the register that takes every core's credit input through one AND tree,
-# placed at the centre of the credit inputs' own registers
+# placed at the centre of the credit pins, at the height of the credit
+# inputs' own registers
 set credit_home_pattern {credits_home*}
+set credit_port_pattern {core*_credit}
 set credit_input_pattern {u_multicast.credit_pin*}
 set max_fanout 24
 # Nets over the fanout limit get a tree by location (fanout_trees.tcl): at

@@ -797,13 +797,14 @@ eight credit pins lie 62.4 um apart along the south edge, from x = 158 to
 594 um. Left to the placer, the register sat at x = 198 um beside its one load
 in the sequencer, 397 um from core 7's pin, and missed setup by 19.0 ps behind
 two long wires and AND5 gates, while its output path kept 552.6 ps; the tree's
-repair could not mend it (RSZ-0062, run ``top-signoff-5``). The credit input
-registers are no guide to a better place, since the placer keeps them near the
-multicast logic as well (their centre at x = 214.8 um). The placement stage
-now holds ``credits_home`` at the credit pins' centre along the edge
-(x = 376 um), at the height of the credit input registers in the strip, as it
-holds the request registers at the arbiter, so that no credit wire is much
-longer than 220 um and the output takes the long wire instead.
+repair could not mend it (RSZ-0062, run ``top-signoff-5``). Held at the credit
+pins' centre (x = 376 um), the register only left the AND tree behind, which
+stays with the multicast logic at the west, and read -21.4 ps after the tree
+in a trial of this flow. The tree stage therefore clocks ``credits_home``
+late: its clock pin hangs behind three delay stages from its leaf net
+(``credit_home_clock_stages``, about 25 ps each at SS), which its output path
+and the hold repair absorb. Its setup slack at each stage is in the run
+record.
 
 Hold repair after the tree can still take a path below the tree's setup
 margin (a hold buffer at ``wr_valid`` left +15.8 ps in a trial of this flow),

@@ -307,6 +307,34 @@ foreach tap [dict keys $tap_nets] {
 close $handle
 puts [exec cat $reports/cts_taps.rpt]
 
+# credits_home, clocked late
+# Every core's credit input reaches credits_home through one AND tree in the
+# same cycle, with 530 ps of the period spent outside, from eight pins spread
+# over 437 um of the south edge. The tree sits with the multicast logic at
+# the west, and the register missed setup by 19.0 ps while its one output
+# path, to the sequencer, kept 552.6 ps (run top-signoff-5). Held at the
+# pins' centre, the register left the tree behind and read -21.4 ps after
+# the tree in a trial of this flow. Its clock pin gets a chain of delay
+# stages from its leaf net instead, about 25 ps each at SS, which its output
+# path and its hold repair absorb.
+set skew_master [lindex $tech(cts_buffers) 0]
+foreach pin [get_pins -quiet $credit_home_pattern/CLK] {
+  set iterm [sta::sta_to_db_pin $pin]
+  set x [[[$iterm getInst] getBBox] xMin]
+  set y [[[$iterm getInst] getBBox] yMin]
+  for {set stage 0} {$stage < $credit_home_clock_stages} {incr stage} {
+    insert_buffer -net [get_nets -of_objects $pin] -load_pins $pin -buffer_cell $skew_master \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name clkbuf_skew_credits_home_$stage
+  }
+  puts "cts: [get_full_name $pin] behind $credit_home_clock_stages delay stages of $skew_master"
+}
+if {[llength [get_pins -quiet $credit_home_pattern/CLK]] == 0} {
+  error "cts: no clock pin matches $credit_home_pattern/CLK"
+}
+detailed_placement
+global_connect
+
 # constraints after the tree
 # The SDC is read again, so that the port budgets count from the registers'
 # mean clock arrival.

@@ -62,33 +62,6 @@ lassign [register_centre $arbiter_pattern] centre_x centre_y count
 puts "global_place: the centre of $count registers $arbiter_pattern"
 set held [hold_registers $request_register_pattern $centre_x $centre_y]
 
-# credits_home at the credit pins
-# Every core's credit input reaches credits_home through one AND tree in the
-# same cycle, with 530 ps of the period spent outside. Left to the placer,
-# the register sat at x = 198 um beside its one load in the sequencer, 397 um
-# from core 7's credit pin at the east end, and missed setup by 19.0 ps
-# behind buffers and AND5 gates across the strip, while its output path kept
-# 552.6 ps (run top-signoff-5, RSZ-0062 at the tree's repair). The credit
-# input registers are no guide: the placer keeps them near the multicast
-# logic too (their centre at x = 214.8 um). The register is held at the
-# credit pins' centre along the south edge, at the height of the credit
-# input registers in the strip, so that no credit wire is much longer than
-# 220 um, and its output takes the long wire instead.
-set sum_x 0.0
-set count 0
-foreach port [$block getBTerms] {
-  if {[string match $credit_port_pattern [$port getName]]} {
-    set sum_x [expr {$sum_x + [[$port getBBox] xCenter]}]
-    incr count
-  }
-}
-if {$count == 0} {
-  error "global_place: no port matches $credit_port_pattern"
-}
-lassign [register_centre $credit_input_pattern] credit_x credit_y
-puts "global_place: the centre of $count ports $credit_port_pattern"
-lappend held {*}[hold_registers $credit_home_pattern [expr {round($sum_x / $count)}] $credit_y]
-
 global_placement -timing_driven -density $place_density
 foreach inst $held {
   $inst setPlacementStatus PLACED

@@ -61,11 +61,9 @@ set place_density 0.45
 set request_register_pattern {bank_req_[vaof]*}
 set arbiter_pattern {u_arbiter.*}
 # the register that takes every core's credit input through one AND tree,
-# placed at the centre of the credit pins, at the height of the credit
-# inputs' own registers
+# clocked later than its tap's registers by this many delay stages
 set credit_home_pattern {credits_home*}
-set credit_port_pattern {core*_credit}
-set credit_input_pattern {u_multicast.credit_pin*}
+set credit_home_clock_stages 3
 set max_fanout 24
 # Nets over the fanout limit get a tree by location (fanout_trees.tcl): at
 # most fanout_tree_group loads a buffer, the strongest buffer nearest the

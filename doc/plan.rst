@@ -845,7 +845,12 @@ own view (run ``top-signoff-5``). Its incremental route had first stopped with
 GRT-0703 at repair's first move, the removal of a buffer, whose two nets the
 router merges on their stored guides, so the ECO's repair removes no buffers.
 Setup is repaired to 25 ps there, over the 17.3 ps by which the first round's
-view and its new route's extraction differed in that run.
+view and its new route's extraction differed in that run. Hold repair in a round
+keeps that setup margin, and setup is repaired once more around its hold
+buffers: without a setup margin, hold repair put a 64 ps delay cell on the
+path from ``wr_valid`` into the write buffer's clock gates and left the first
+round's own view at -20.5 ps there, while every write-data pin into the
+banks kept 28.5 ps or more (run ``top-signoff-6``).
 
 Size
 ----

@@ -156,8 +156,18 @@ unset_dont_use $delay_cells
 set held [get_ports $scan_enable_port]
 unset_case_analysis $held
 set_false_path -hold -from $held
-repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 10
+# Hold repair keeps the setup margin, and setup is repaired once more around
+# the hold buffers, which it must not remove, as in the tree stage. In the
+# first round of run top-signoff-6, hold repair without a setup margin put an
+# HB4xp67 (64 ps) on the path from wr_valid into the write buffer's clock
+# gates, whose enables meet a 62.9 ps setup check at a 109 ps edge, and the
+# round's own view fell from its setup repair to -20.5 ps there (entries 1 to
+# 3 of the buffer, six endpoints in all); the write data met its margin.
+repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin -max_buffer_percent 10
 set_case_analysis [expr {[info exists ::env(SIGNOFF_MODE)] && $::env(SIGNOFF_MODE) eq "shift"}] $held
+set_dont_use $delay_cells
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffer_removal
+unset_dont_use $delay_cells
 report_kvms_slack $reports/${eco_name}_slack.rpt "after repair, own view"
 
 # Only new and resized cells are legalized, so that routed cells stay put.

@@ -139,6 +139,9 @@ top-signoff-4       banks 2 and 3 clocked 40 to 70 ps after    a delay chain to 
                     the others, behind a detoured spine net                                                 (``top-signoff-5``)
 top-signoff-5       ``GRT-0703`` in the second ECO round's     a later round routes globally in full        round runs; its own view
                     incremental route on the first's guides                                                 +6.2 ps, extracted -34.5
+top-signoff-5       ``credits_home`` -19.0 ps after the tree   three delay stages on its clock pin (useful  +38.5 ps after the tree
+                    (margin 20), its output path +552.6 ps     skew); held at the credit pins' centre it    (``top-signoff-6``)
+                                                               read -21.4 ps
 =================== ========================================== ============================================ =========================
 
 Two lessons stand out. Every global route moved the top's clock spine and
@@ -151,6 +154,13 @@ then routes every net again: the top's ECO read +11.8 ps and its new route
 new global route misses its own view by as much: +6.2 ps against -34.5 ps
 (run ``top-signoff-5``), on a write-data net whose last piece of wire grew to
 46.8 fF and reached ``u_bank7`` at 478 ps of slew.
+
+The flow repeats itself. On a replaced machine, from an empty ``build/``,
+the bank came out with every one of its 16 recorded sign-off figures equal
+to the earlier run's (``bank-signoff-6`` against ``bank-signoff-5``), and the
+top repeated an interrupted attempt of the same flow to the 0.1 ps at every
+stage (``top-signoff-6``), at a fixed eight threads. A stage can therefore
+be judged on its own by running it again on the previous checkpoint.
 
 Building the top's views brought up two more points about
 ``write_timing_model``. It sets the SDC's derates aside, so its arcs come out

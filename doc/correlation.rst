@@ -87,6 +87,25 @@ second ECO round, own view         10 / 15  +6.2 ps    0          +15.0 ps   0
 final, extracted                   0 / 0    -34.5 ps   -116.7 ps  +4.6 ps    0
 ================================== ======== ========== ========== ========== =========
 
+Top, run ``top-signoff-6`` (partial: the run had reached the first ECO
+round's detailed route when this table was written):
+
+================================== ======== ========== ========== ========== =========
+Stage                              Margin   SS setup   SS TNS     FF hold    FF TNS
+================================== ======== ========== ========== ========== =========
+placed (ideal clocks)                       +32.5 ps   0
+tree, after repair                 20 / 5   +38.5 ps   0          +5.0 ps    0
+global route, taps set                      -180.4 ps  -2,594 ps  -37.2 ps   -3,542.3 ps
+global route, after repair         10 / 5   -45.9 ps   -163.6 ps  -5.3 ps    -11.5 ps
+routed and extracted, before ECO            -188.1 ps  -9,387 ps  -13.9 ps   -231.9 ps
+first ECO round, own view          25 / 15  -20.5 ps   -54.3 ps   +15.0 ps   0
+================================== ======== ========== ========== ========== =========
+
+In run ``top-signoff-6`` the tree meets its margin, and the extraction
+before the ECO reads 142.2 ps below global route's after repair: the route
+stage's own global route had already read -89.6 ps, since the full route
+after repair's 1,925 buffers moves the nets again (see the run's record).
+
 The margin column gives setup and hold. Extracted setup came within 12.0 ps
 of global route's at the bank and within 4.7 ps at the top, against 30. The
 stages that miss their margin are open in ``signoff/pending``: the bank's

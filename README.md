@@ -23,7 +23,9 @@ in [runs/](runs/runs.rst).
 
 The design is **not signed off**. The bank partition `kvms_bank` is: its
 full sign-off run gives SIGNOFF PASS (run `bank-signoff-5`, commit cb2e97c),
-and `signoff run --release` passes as well. The top is routed to GDS with the
+and `signoff run --release` passes as well. Rebuilt from an empty `build/` on
+a replaced machine with the flow of eac1634 (run `bank-signoff-6`), it gives
+the same 16 recorded figures and passes the release bars again. The top is routed to GDS with the
 banks merged. Its fifth full sign-off run (run `top-signoff-5`, flow of
 8950d7f to 6bd4797) gives SIGNOFF OPEN (27 checks passed, drc and lvs among them),
 with no pin over the slew limit and hold met at every corner; it stays open on:
@@ -46,10 +48,20 @@ coverage and mutants passes, and layer RC and net delay pass at both levels.
 The RTL was frozen at commit 116d285 and changed once since, at ebc1aae, for
 two findings of the design review (R14, R16) shown by failing tests (see the
 plan's section on RTL freeze and outline). Every open item stands in
-`signoff/pending` with its figure, and `runs/top-signoff-5.rst` gives what
-comes next. The committed flow differs from the run's in one point: the bank
-abstract's hold checks are one value again (c46b30e), so a new `make` rebuilds
-the top from its placement.
+`signoff/pending` with its figure.
+
+The top's next run, `top-signoff-6` (flow of eac1634), had reached the first
+ECO round's detailed route when this status was written, with no verdict yet
+(`runs/top-signoff-6.rst`, partial). Its tree now meets the stage margin
+(+38.5 ps against 20, with `credits_home` clocked three delay stages late);
+global route reads -45.9 ps after repair and the routed extraction -188.1 ps
+on the write data, which the first ECO round's setup repair brought to
++28.5 ps in its own view before its hold repair, without a setup margin, put
+a 64 ps delay cell on `wr_valid`'s path into the write buffer's clock gates
+(-20.5 ps). The committed ECO differs from that run's in that point: hold
+repair now keeps the setup margin and setup is repaired once more after it,
+so a new `make` redoes the ECO from the routed database. The record gives
+what comes next.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
@@ -59,7 +71,7 @@ the top from its placement.
 | Hold at SS, TT and FF, bank | met | +25.2 ps (SS), +19.0 ps (TT), +11.3 ps (FF) | `bank-signoff-5` | cb2e97c |
 | kv_clk setup at SS, top | met | -34.5 ps on 7 endpoints: open | `top-signoff-5` | 6bd4797 |
 | Hold at SS, TT and FF, top | met | +13.3 ps (SS), +18.3 ps (TT), +6.6 ps (FF) | `top-signoff-5` | 6bd4797 |
-| Placed setup WNS at SS | no worse than -59 ps | bank +25.8 ps, top +34.7 ps | `bank-signoff-4`, `top-signoff-5` | 2f3d862, 6bd4797 |
+| Placed setup WNS at SS | no worse than -59 ps | bank +25.8 ps, top +34.7 ps (+32.5 ps in `top-signoff-6`) | `bank-signoff-4`, `top-signoff-5`, `top-signoff-6` | 2f3d862, 6bd4797, eac1634 |
 | scan_clk 100 MHz, shift | met | top +5.50 ns | `top-signoff-5` | 6bd4797 |
 | Partition utilization | 54% starting | 53.6% at floorplan, 57.1% routed | `bank-signoff-5` (make check-targets) | cb2e97c |
 | Top channels | at most 12 um | 8.064 um | `top-signoff-5` (make check-targets) | 6bd4797 |
@@ -70,7 +82,7 @@ the top from its placement.
 | Static IR drop | bank 0.75%, top 2.25% | bank 0.264%; top 7.35% at each bank's one current node (tool item), 1.46% (VDD) and 1.35% (VSS) with each bank's current spread, top cells 0.80% (make check-ir-top) | `bank-signoff-5`, `top-signoff-5` | 6bd4797 |
 | Port-register skew | within 5% of the period | bank 19.5 ps, top 21.9 ps | `bank-signoff-5`, `top-signoff-5` | 6bd4797 |
 | Layer RC correlation | 5% median, 10% per layer | median bank 2.2%, top 2.0%; bank's layers within 4%, top's within 8% | `top-signoff-5` (make check-targets) | 6bd4797 |
-| Stage margins | extracted within 30 ps of global route | bank +12.0 ps, top +4.7 ps; top +19.9 ps after the tree (margin 20) and -39.2 ps at global route (10), bank -7.6 ps at global route (10): open | `top-signoff-5` (make check-targets) | 6bd4797 |
+| Stage margins | extracted within 30 ps of global route | bank +12.0 ps, top +4.7 ps; top +19.9 ps after the tree (margin 20) and -39.2 ps at global route (10), bank -7.6 ps at global route (10): open; in `top-signoff-6` (partial) the top's tree +38.5 ps (met), global route -45.9 ps, extracted before the ECO -188.1 ps | `top-signoff-5` (make check-targets), `top-signoff-6` (stage reports) | 6bd4797, eac1634 |
 | Coverage | 90% lines and branches | bank 100% and 100%, top 100% and 100% | `bank-signoff-5`, `top-signoff-5` | 6bd4797 |
 | Mutants | 85% and 70% | bank 93.3% and 95%, top 100% and 100% | `bank-signoff-5`, `top-signoff-5` | 6bd4797 |
 | Scan shift through every chain (own check) | every chain | 20 of 20 chains on the routed top, 0 flops off a chain | make check-scan-bank, check-scan-top, `top-signoff-5` | 6bd4797 |

@@ -99,9 +99,12 @@ global route, taps set                      -180.4 ps  -2,594 ps  -37.2 ps   -3,
 global route, after repair         10 / 5   -45.9 ps   -163.6 ps  -5.3 ps    -11.5 ps
 routed and extracted, before ECO            -188.1 ps  -9,387 ps  -13.9 ps   -231.9 ps
 first ECO round, own view          25 / 15  -20.5 ps   -54.3 ps   +15.0 ps   0
+committed ECO's repair, own view   25 / 15  +28.5 ps   0          +15.0 ps   0
 ================================== ======== ========== ========== ========== =========
 
-In run ``top-signoff-6`` the tree meets its margin, and the extraction
+The last row is the committed ECO's repair (hold repair to the setup
+margin, then setup once more), run beside the round on the same inputs and
+not routed. In run ``top-signoff-6`` the tree meets its margin, and the extraction
 before the ECO reads 142.2 ps below global route's after repair: the route
 stage's own global route had already read -89.6 ps, since the full route
 after repair's 1,925 buffers moves the nets again (see the run's record).

@@ -45,8 +45,9 @@ global route, after repair          -45.9 ps     +5.7 ps      -5.3 ps      7 end
 route stage's global route          -89.6 ps     +0.1 ps      -9.2 ps      34 endpoints, before the detailed route
 detailed route                                                             0 markers after 7 passes; stage 2 hours
 routed and extracted, before ECO    -188.1 ps    -1.7 ps      -13.9 ps     200 endpoints, TNS -9.39 ns (-51.2 ps)
-first ECO round, setup repaired      +28.5 ps                               own view; 254 slew buffers, 19 setup buffers
+first ECO round, setup repaired     +28.5 ps                                own view; 254 slew buffers, 19 setup buffers
 first ECO round, own view           -20.5 ps     +31.3 ps     +15.0 ps     after 1,511 hold buffers; 6 endpoints
+committed ECO's repair, own view    +28.5 ps     +31.3 ps     +15.0 ps     run beside the round, not routed
 =================================== ============ ============ ============ ===========================================
 
 The tree stage now meets its margin: ``credits_home``, the worst path after
@@ -102,7 +103,12 @@ least +28.5 ps, the worst slack after setup repair, to -20.5 ps.
 The tree stage had met the same kind of case on ``wr_valid`` (+15.8 ps, a
 trial of this flow), which is why that stage keeps its setup margin in hold
 repair and repairs setup once more around the hold buffers. The ECO now does
-the same (``flow/kvms/eco.tcl``, committed after this round had run).
+the same (``flow/kvms/eco.tcl``, committed after this round had run). Its
+repair, run again beside the round on the same routed database and
+extraction and stopped at its own view, read setup +28.5 ps at SS with no
+failing endpoint, hold +31.3 ps at SS and +15.0 ps at FF, with the same
+1,511 hold buffers; the setup repair after them found no violation
+(``RSZ-0098``). That new repair has not been routed yet.
 
 The round changed the pins or cells of 3,736 nets and routed 30,708 nets
 again on its incremental guides. Its detailed route and its extraction had not ended when this record was
@@ -139,8 +145,8 @@ What comes next
 - Run the ECO again from this run's routed database with the committed
   repair order (hold repair to the setup margin, setup repair after it); the
   ECO stage's stamp has changed, so ``make`` redoes both rounds from
-  ``9_route.odb``, and the first round's own view should then hold its
-  +28.5 ps on every path.
+  ``9_route.odb``; its repair reads +28.5 ps in its own view, and what its
+  new route's extraction reads is the open question.
 - The ECO's hold repair to 15 ps added 1,511 hold buffers and changed 3,736
   nets, each of which its new route may move. Count how many of those
   endpoints miss hold on the extraction itself (1 at SS, 57 at FF before the

@@ -60,8 +60,10 @@ on the write data, which the first ECO round's setup repair brought to
 a 64 ps delay cell on `wr_valid`'s path into the write buffer's clock gates
 (-20.5 ps). The committed ECO differs from that run's in that point: hold
 repair now keeps the setup margin and setup is repaired once more after it,
-so a new `make` redoes the ECO from the routed database. The record gives
-what comes next.
+so a new `make` redoes the ECO from the routed database. That repair, run
+beside the round on the same inputs, reads +28.5 ps of setup in its own view
+with hold met (+15.0 ps at FF); it has not been routed and extracted yet. The
+record gives what comes next.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|

@@ -398,6 +398,14 @@ asynchronous one. Each bank registers it once more at its edge. In
 ``test_mode`` the synchronizer is bypassed and the tester drives reset
 directly.
 
+The bypass is constant in the functional mode, in which every stage of the
+flow times and repairs, and a net that is constant under case analysis
+carries no slew, so repair left it alone: in run ``top-signoff-6`` its NAND2x1
+drove 27.8 fF and five pins at 461 ps in shift mode, against the 320 ps limit.
+Every ``repair_design`` of the top therefore runs with ``test_mode`` and
+``scan_en`` free (``repair_design_all_modes``), so that it repairs the nets of
+both modes.
+
 ``desc_ready`` and ``wr_ready`` are ANDed with the synchronizer's output, which
 comes from a register, so they fall one edge before the registers behind the
 ports reset and no beat is taken at an edge at which those reset (R5, R16). An
@@ -801,15 +809,20 @@ repair could not mend it (RSZ-0062, run ``top-signoff-5``). Held at the credit
 pins' centre (x = 376 um), the register only left the AND tree behind, which
 stays with the multicast logic at the west, and read -21.4 ps after the tree
 in a trial of this flow. The tree stage therefore clocks ``credits_home``
-late: its clock pin hangs behind three delay stages from its leaf net
-(``credit_home_clock_stages``, about 25 ps each at SS), which its output path
+late: its clock pin hangs behind delay stages from its leaf net
+(``credit_home_clock_stages``, about 23 ps each at SS), which its output path
 and the hold repair absorb. Its setup slack at each stage is in the run
-record. This breaks the specification's port-register skew (5% of the
-period, 58.8 ps): ``credits_home`` is a port register, and sign-off's clocks
-check read its clock 73.2 ps after the port registers' mean at SS and
-60.3 ps at TT (run ``top-signoff-6``). The late clock is open in
-``signoff/pending``; the register must come within the limit, with at most
-two of the delay stages or none, and its input path mended where it lies.
+record. ``credits_home`` is a port register, so the specification's
+port-register skew (5% of the period, 58.8 ps) bounds that delay: with three
+stages sign-off's clocks check read its clock 73.2 ps after the port
+registers' mean at SS and 60.3 ps at TT (run ``top-signoff-6``), and the
+flow's own clock reports read 79.2, 77.0, 87.1, 77.7 and 73.2 ps after the
+tree, the detailed route, each ECO round and the final stage. The register
+sat 3 to 17 ps after the mean before its stages, so two stages would still
+break the limit after an ECO round. One stage is kept, which leaves the
+register about 40 ps after the mean at worst, and setup repair takes the
+rest from the AND tree's own cells, which the tree stage had left at
+AND5x1 and INVx1 (93 and 43 ps) while the path met its margin.
 
 Hold repair after the tree can still take a path below the tree's setup
 margin (a hold buffer at ``wr_valid`` left +15.8 ps in a trial of this flow),

@@ -310,13 +310,11 @@ puts [exec cat $reports/cts_taps.rpt]
 # credits_home, clocked late
 # Every core's credit input reaches credits_home through one AND tree in the
 # same cycle, with 530 ps of the period spent outside, from eight pins spread
-# over 437 um of the south edge. The tree sits with the multicast logic at
-# the west, and the register missed setup by 19.0 ps while its one output
-# path, to the sequencer, kept 552.6 ps (run top-signoff-5). Held at the
-# pins' centre, the register left the tree behind and read -21.4 ps after
-# the tree in a trial of this flow. Its clock pin gets a chain of delay
-# stages from its leaf net instead, about 25 ps each at SS, which its output
-# path and its hold repair absorb.
+# over 437 um of the south edge (see global_place.tcl, which holds the
+# register and the tree at the pins' centre). Its clock pin gets delay stages
+# from its leaf net as well, about 23 ps each at SS, which its output path
+# and its hold repair absorb; as a port register it may sit no more than
+# 58.8 ps after the port registers' mean (credit_home_clock_stages).
 set skew_master [lindex $tech(cts_buffers) 0]
 foreach pin [get_pins -quiet $credit_home_pattern/CLK] {
   set iterm [sta::sta_to_db_pin $pin]

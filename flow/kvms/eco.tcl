@@ -150,7 +150,7 @@ set eco_hold_margin 15
 set eco_setup_margin 25
 set delay_cells [get_lib_cells -quiet */HB*]
 set_dont_use $delay_cells
-repair_design -slew_margin $slew_margin
+repair_design_all_modes -slew_margin $slew_margin
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffer_removal
 unset_dont_use $delay_cells
 set held [get_ports $scan_enable_port]

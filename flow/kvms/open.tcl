@@ -40,3 +40,21 @@ foreach cell $tech(dont_use) {
 set_dont_use $barred
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set block [ord::get_db_block]
+
+# repair_design with the test controls free: a net that is constant under the
+# mode's case analysis carries no slew, and repair leaves it alone (see
+# test_control_ports in settings.tcl). The controls are held again after it.
+proc repair_design_all_modes {args} {
+  global test_control_ports
+  set ports [get_ports $test_control_ports]
+  unset_case_analysis $ports
+  repair_design {*}$args
+  set_case_analysis [expr {[info exists ::env(SIGNOFF_MODE)] && $::env(SIGNOFF_MODE) eq "shift"}] $ports
+}
+
+# The router keeps the last global_route's options for the incremental
+# reroutes that repair asks of it; with -resistance_aware those stopped with
+# GRT-0183 (see global_route_args in settings.tcl).
+proc resistance_aware_off {} {
+  grt::set_resistance_aware 0
+}

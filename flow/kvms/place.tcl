@@ -49,17 +49,14 @@ set trees [fanout_trees $block $max_fanout $fanout_tree_group $fanout_tree_leaf_
   $fanout_tree_branch_cell [list [[[$block findBTerm $scan_enable_port] getNet] getName]]]
 puts "place: $trees nets given a buffer tree"
 
-# repair_design leaves a net under case analysis alone, so scan_en is freed
-# while its tree is built and held again for the reports.
+# repair_design leaves a net under case analysis alone, so the test controls
+# are freed while it runs, scan_en's tree included.
 estimate_parasitics -placement
-set held [get_ports $scan_enable_port]
-unset_case_analysis $held
-set_max_fanout $max_fanout $held
+set_max_fanout $max_fanout [get_ports $scan_enable_port]
 # Long wires are split here, where legalization is cheap. Left to global
 # route, their 2,290 buffers changed enough nets that the full route after
 # them took 19 overflow passes and lost 95 ps to detours (run top-signoff-3).
-repair_design -slew_margin $slew_margin -max_wire_length $max_wire_length
-set_case_analysis [expr {[info exists ::env(SIGNOFF_MODE)] && $::env(SIGNOFF_MODE) eq "shift"}] $held
+repair_design_all_modes -slew_margin $slew_margin -max_wire_length $max_wire_length
 detailed_placement
 check_placement -verbose
 global_connect

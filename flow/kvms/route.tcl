@@ -12,7 +12,7 @@ source [file join [file dirname [info script]] report.tcl]
 foreach {layer adjustment} $routing_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -congestion_report_file $reports/route_congestion.rpt -verbose
+global_route -congestion_report_file $reports/route_congestion.rpt -verbose {*}$global_route_args
 estimate_parasitics -global_routing
 file delete $reports/detailed_route_clock.rpt $reports/detailed_route_slack.rpt
 report_kvms_clock $reports/detailed_route_clock.rpt "global route before the detailed route"

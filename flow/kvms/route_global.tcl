@@ -12,7 +12,8 @@ set delay_master [[ord::get_db] findMaster [lindex $tech(cts_buffers) 0]]
 foreach {layer adjustment} $routing_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -congestion_report_file $reports/route_global_congestion.rpt -verbose
+global_route -congestion_report_file $reports/route_global_congestion.rpt -verbose {*}$global_route_args
+resistance_aware_off
 
 estimate_parasitics -global_routing
 report_kvms_clock $reports/route_global_clock.rpt "after the taps are balanced"
@@ -22,7 +23,7 @@ report_kvms_slack $reports/route_global_slack.rpt "after the taps are balanced"
 # Repairs are timed on the global route's wires and then routed again in
 # full. Incremental routing during repair stopped with GRT-0228 (an edge usage
 # of 65535) on this top.
-repair_design -slew_margin $slew_margin -max_wire_length $max_wire_length
+repair_design_all_modes -slew_margin $slew_margin -max_wire_length $max_wire_length
 repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100
 set held [get_ports $scan_enable_port]
 unset_case_analysis $held
@@ -31,7 +32,8 @@ repair_timing -hold -hold_margin $hold_margin -setup_margin $route_setup_margin 
 set_case_analysis [expr {[info exists ::env(SIGNOFF_MODE)] && $::env(SIGNOFF_MODE) eq "shift"}] $held
 detailed_placement
 check_placement
-global_route -congestion_report_file $reports/route_global_congestion.rpt -verbose
+global_route -congestion_report_file $reports/route_global_congestion.rpt -verbose {*}$global_route_args
+resistance_aware_off
 global_connect
 
 estimate_parasitics -global_routing

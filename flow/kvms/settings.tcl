@@ -37,6 +37,12 @@ set west_pin_length 0.48
 # synchronizer stays off the chains so that no chain ends on its first stage.
 set scan_exclude {*u_reset_sync*}
 set scan_enable_port scan_en
+# Both test controls are freed while repair_design runs (repair_design_all_modes
+# in open.tcl): a net that is constant under the functional mode's case
+# analysis carries no slew there, so repair left it alone. In run
+# top-signoff-6 the reset's bypass, a NAND2x1 of kv_rst_n and test_mode,
+# drove 27.8 fF and five pins at 461 ps in shift mode against 320 ps.
+set test_control_ports {scan_en test_mode}
 set scan_ports {{scan_in[16] scan_out[16]} {scan_in[17] scan_out[17]} {scan_in[18] scan_out[18]} {scan_in[19] scan_out[19]}}
 
 # power grid
@@ -61,9 +67,22 @@ set place_density 0.45
 set request_register_pattern {bank_req_[vaof]*}
 set arbiter_pattern {u_arbiter.*}
 # the register that takes every core's credit input through one AND tree,
-# clocked later than its tap's registers by this many delay stages
+# clocked later than its tap's registers by this many delay stages. It is a
+# port register, so the specification's port-register skew (5% of the period,
+# 58.8 ps at SS) bounds the delay: with three stages of about 23 ps it was
+# clocked 73.2 ps after the port registers' mean at SS in the final run of
+# top-signoff-6 (87.1 ps after the first ECO round), and sign-off failed its
+# clocks check. One stage leaves about 35 ps of that room to the tree's
+# spread. The rest comes from the placement of the AND tree at the pins'
+# centre (global_place.tcl) and from setup repair of its cells, which the
+# tree stage had left at AND5x1 and INVx1 (93 and 43 ps).
 set credit_home_pattern {credits_home*}
-set credit_home_clock_stages 3
+# the credit pins, and the height above the south edge at which global
+# placement holds credits_home and the cells between the pins and it, at the
+# pins' centre in x (global_place.tcl)
+set credit_port_pattern {core*_credit}
+set credit_home_y 10.0
+set credit_home_clock_stages 1
 set max_fanout 24
 # Nets over the fanout limit get a tree by location (fanout_trees.tcl): at
 # most fanout_tree_group loads a buffer, the strongest buffer nearest the
@@ -117,4 +136,19 @@ set clock_pin_buffer_cell BUFx4_ASAP7_75t_L
 # of the placed top. The detailed router stops at 30 iterations, as in the
 # bank, where the violations left after the first few did not move.
 set routing_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
+# Every full global route assigns layers by resistance for the nets with the
+# least slack. With the stock assignment the write data's long nets from the
+# request registers at the west end ran on M2 and M3 (on the routed top of run
+# top-signoff-6, 73 to 76 um of M2 on each net of the chain into
+# u_bank7/req_wdata[149], 504 ps of slew at its second buffer), and the first
+# global route read -217.0 ps of setup at SS where the placed top read +38.5
+# ps after the tree. From the same tree, with this option, the first global
+# route read +1.6 ps and -4.0 ps once the taps were set (-180.4 ps without),
+# with M6 and M7 taking 21.5% of the demand against 16.1%, and 5.5% less
+# wire in all. The router's incremental reroutes during repair stopped with
+# GRT-0183 (heap underflow in 3D maze routing) with the option on, so each
+# stage turns it off after its full route (resistance_aware_off), and the
+# nets that repair changes are routed by the stock assignment until the
+# stage's next full route.
+set global_route_args {-resistance_aware}
 set route_iterations 30

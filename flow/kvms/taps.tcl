@@ -12,7 +12,8 @@ set delay_master [[ord::get_db] findMaster [lindex $tech(cts_buffers) 0]]
 foreach {layer adjustment} $routing_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -congestion_report_file $reports/route_global_congestion.rpt -verbose
+global_route -congestion_report_file $reports/route_global_congestion.rpt -verbose {*}$global_route_args
+resistance_aware_off
 
 estimate_parasitics -global_routing
 report_kvms_slack $reports/route_global_slack.rpt "after global route"

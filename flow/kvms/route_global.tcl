@@ -12,8 +12,15 @@ set delay_master [[ord::get_db] findMaster [lindex $tech(cts_buffers) 0]]
 foreach {layer adjustment} $routing_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -congestion_report_file $reports/route_global_congestion.rpt -verbose {*}$global_route_args
-resistance_aware_off
+# The first route takes the stock layer assignment, on which repair can route
+# its changes by increments: after a resistance-aware route, the first of
+# those stopped with GRT-0183 (heap underflow in 3D maze routing, on a
+# write-data net into u_bank3's pin), even with the option turned off for
+# them by resistance_aware_off (trial from run top-signoff-6's tree), so the
+# router keeps more of that route than the option. Repair therefore works on
+# the slower stock wires, and the route after it assigns layers by
+# resistance.
+global_route -congestion_report_file $reports/route_global_congestion.rpt -verbose
 
 estimate_parasitics -global_routing
 report_kvms_clock $reports/route_global_clock.rpt "after the taps are balanced"

@@ -5,6 +5,19 @@ set ::clock_tree_built 1
 source [file join [file dirname [info script]] open.tcl]
 source [file join [file dirname [info script]] report.tcl]
 
+# slew and wire length once more
+# The global-route stage's setup repair removes buffers, and its last route
+# moves the wires after its repair: in run top-signoff-7, 52 pins stood over
+# the 320 ps slew limit on that route, up to 822.6 ps at
+# u_bank7/req_wdata[108], on a net of 337 um from one BUFx24 to five banks'
+# pins, where the stage's repair_design had split every wire at 150 um.
+# repair_design runs again here on the placement estimate, before any route of
+# this session, so that none of its changes is routed by increments.
+estimate_parasitics -placement
+repair_design_all_modes -slew_margin $slew_margin -max_wire_length $max_wire_length
+detailed_placement
+check_placement
+
 # global route again
 # The global-route stage may have set the taps' chains again after its last
 # route, so every net is routed once more here, and the taps and slack are

@@ -28,12 +28,20 @@ report_kvms_slack $reports/${eco_name}_slack.rpt "routed, before the ECO"
 if {$eco_name ne "eco"} {
   set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
   set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
-  if {$setup >= 0 && $hold >= 0} {
-    puts [format "%s: setup %.1f ps and hold %.1f ps met on the extraction, database kept" $eco_name $setup $hold]
+  # Slew and load limits count too, in both modes: with the test controls
+  # held, a net that is constant in functional mode shows none.
+  set test_ports [get_ports $test_control_ports]
+  unset_case_analysis $test_ports
+  set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  set_case_analysis [expr {[info exists ::env(SIGNOFF_MODE)] && $::env(SIGNOFF_MODE) eq "shift"}] $test_ports
+  if {$setup >= 0 && $hold >= 0 && $limits == 0} {
+    puts [format "%s: setup %.1f ps and hold %.1f ps met on the extraction, no pin over its limits, database kept" \
+      $eco_name $setup $hold]
     write_db $::env(OUT)
     exit
   }
-  puts [format "%s: setup %.1f ps, hold %.1f ps on the extraction, repair" $eco_name $setup $hold]
+  puts [format "%s: setup %.1f ps, hold %.1f ps, %d pins over their slew or load limits on the extraction, repair" \
+    $eco_name $setup $hold $limits]
 }
 
 # Register clock pins whose slew on the session's parasitics is above LIMIT

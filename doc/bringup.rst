@@ -142,12 +142,17 @@ top-signoff-5       ``GRT-0703`` in the second ECO round's     a later round rou
 top-signoff-5       ``credits_home`` -19.0 ps after the tree   three delay stages on its clock pin (useful  +38.5 ps after the tree
                     (margin 20), its output path +552.6 ps     skew); held at the credit pins' centre it    (``top-signoff-6``)
                                                                read -21.4 ps
-top-signoff-6       ``credits_home`` 73.2 ps after the port    open: fewer delay stages, and the input      sign-off's clocks check
-                    registers' mean, over the 58.8 ps limit    path mended where it lies                    fails (``top-signoff-6``)
-top-signoff-6       each ECO round's new route of every net    open: keep untouched nets' wires (a trial    -46.5 ps extracted
-                    took 113.4 and 71.8 ps from its own view   stopped on ``DRT-1231``)
-top-signoff-6       five pins at 461 ps on the reset's         open: repair the shift mode's nets too       sign-off's electrical
-                    ``test_mode`` bypass, constant in func                                                  check fails
+top-signoff-6       ``credits_home`` 73.2 ps after the port    register and the 21 cells from the credit    46.0 ps routed, +83.1 ps
+                    registers' mean, over the 58.8 ps limit    pins held at the pins' centre, one delay     after the tree
+                                                               stage                                        (``top-signoff-7``, part)
+top-signoff-6       each ECO round's new route of every net    changed nets' layers by resistance (a        open: -67.1 ps against
+                    took 113.4 and 71.8 ps from its own view   trial to keep untouched nets' wires stopped  -84.9 ps in a trial
+                                                               on ``DRT-1231``)
+top-signoff-6       five pins at 461 ps on the reset's         every ``repair_design`` with the test        bypass buffered from
+                    ``test_mode`` bypass, constant in func     controls free                                placement (``top-signoff-7``)
+top-signoff-6       first global route -217.0 ps, the write    layers by resistance; repair on a stock      +16.5 ps after repair,
+                    data's long nets on M2 and M3              route first (``GRT-0183`` after one by       -17.9 ps routed
+                                                               resistance)                                  (``top-signoff-7``, part)
 =================== ========================================== ============================================ =========================
 
 Two lessons stand out. Every global route moved the top's clock spine and

@@ -117,6 +117,13 @@ after repair's 1,925 buffers moves the nets again. Each ECO round's new
 detailed route of every net then took 113.4 ps and 71.8 ps from its own
 view, on the write data into ``u_bank7`` (see the run's record).
 
+Run ``top-signoff-7``, with layers assigned by resistance in its global
+routes, has run as far as its first ECO round: global route after repair
++16.5 ps (margin 10), the routing stage's global route +12.1 ps and the
+routed extraction before the ECO -17.9 ps on one endpoint, with hold -3.1 ps
+at FF on two (see its record). The table takes its figures when it is
+complete.
+
 The margin column gives setup and hold. Extracted setup came within 4.5 ps
 of global route's at the bank (run ``bank-signoff-7``) and within 0.6 ps at
 the top (run ``top-signoff-6``), against 30. The one stage that misses its

@@ -820,9 +820,15 @@ flow's own clock reports read 79.2, 77.0, 87.1, 77.7 and 73.2 ps after the
 tree, the detailed route, each ECO round and the final stage. The register
 sat 3 to 17 ps after the mean before its stages, so two stages would still
 break the limit after an ECO round. One stage is kept, which leaves the
-register about 40 ps after the mean at worst, and setup repair takes the
-rest from the AND tree's own cells, which the tree stage had left at
-AND5x1 and INVx1 (93 and 43 ps) while the path met its margin.
+register about 40 ps after the mean at worst. The rest comes from the
+placement: global placement now holds the register and every cell on a path
+from a credit pin to its data input (21 cells) at the credit pins' centre,
+10 um above the south edge, while it places the design again, so that the
+tree's other inputs, from registers with a full cycle, cross the strip
+instead of the pins' (``flow/kvms/global_place.tcl``). In run
+``top-signoff-7`` the path read +83.1 ps after the tree, and the register
+stood 35.7 ps after the port registers' mean after the tree and 46.0 ps on
+the routed extraction.
 
 Hold repair after the tree can still take a path below the tree's setup
 margin (a hold buffer at ``wr_valid`` left +15.8 ps in a trial of this flow),

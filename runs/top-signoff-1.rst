@@ -44,15 +44,15 @@ Timing
 
 Our extraction and sign-off agree on the worst setup path to 0.1 ps.
 
-========================================= =========================== ==========================
-Figure                                    sign-off                    own extraction
-========================================= =========================== ==========================
-setup, func, SS                           -50.6 ps (54 of 13,696)     -50.6 ps (54)
-hold, func, FF                            -25.1 ps (197)              -25.1 ps (77)
-hold, func, TT / SS                       -17.0 ps (29) / -11.1 ps (6) -17.0 / -11.1 ps
-setup, func, TT / FF                      met                         +118.8 / +197.7 ps
+========================================= ============================= ==========================
+Figure                                    sign-off                      own extraction
+========================================= ============================= ==========================
+setup, func, SS                           -50.6 ps (54 of 13,696)       -50.6 ps (54)
+hold, func, FF                            -25.1 ps (197)                -25.1 ps (77)
+hold, func, TT / SS                       -17.0 ps (29) / -11.1 ps (6)  -17.0 / -11.1 ps
+setup, func, TT / FF                      met                           +118.8 / +197.7 ps
 port registers from their mean, SS        within 39.0 ps (limit 58.8)
-========================================= =========================== ==========================
+========================================= ============================= ==========================
 
 The worst setup path starts at ``u_bank0/ret_valid`` (the bank pin at 543 ps,
 its output 342 ps later), which selects 259 return bits through seven buffer

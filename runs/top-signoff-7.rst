@@ -1,0 +1,180 @@
+Run top-signoff-7
+=================
+
+The top rebuilt from its floorplan with the committed flow by ``make
+signoff-views`` at eight threads, on the banks of run ``bank-signoff-7``:
+placed at 23:24 with the placed bank's views, the tree at 23:28, the taps
+stage at 23:58, the global-route stage at 01:02 (flow of b00c530) and the
+routing stage at 02:58 (flow of e59e606); the first ECO round (flow of
+0d403a1) had repaired and was routing when this record was written. This
+record is partial: it runs to the first ECO round's repair, and the rounds'
+routes, the final stage and sign-off are still to run.
+
+What changed in the flow
+------------------------
+
+Since run ``top-signoff-6`` (flow of eac1634, ECO of 9bcde70):
+
+- ``credits_home`` and the 21 cells on paths from the credit pins to its data
+  input are held at the credit pins' centre (x = 376 um, 10 um above the
+  south edge) through the second global placement, and its clock pin hangs
+  behind one delay stage in place of three, so that the port register stays
+  within the specification's port-register skew (100eb88).
+- Every ``repair_design`` of the top runs with ``test_mode`` and ``scan_en``
+  free, so that nets that are constant in functional mode, such as the
+  reset's bypass, are repaired for shift mode as well (100eb88).
+- Global routes assign layers by resistance (``-resistance_aware``) in the
+  taps stage, in the route after the global-route stage's repair, and in the
+  routing stage. The global-route stage repairs on a stock first route,
+  since repair's incremental reroutes after a resistance-aware route stopped
+  with ``GRT-0183`` (b00c530; see the trials).
+- The routing stage repairs slew and wire length once more on the placement
+  estimate before its global route (e59e606, written while this run's
+  global-route stage was read, and run in this run's routing stage).
+- The ECO's incremental route assigns the changed nets' layers by
+  resistance, and a later round keeps the database only when no pin is over
+  its slew or load limit either, counted with the test controls free
+  (7abd00a, 0d403a1).
+
+Stages
+------
+
+=================================== ============ ============ ============ ===========================================
+Stage                               SS setup     SS hold      FF hold      Note (run ``top-signoff-6`` in brackets)
+=================================== ============ ============ ============ ===========================================
+placed                              +31.4 ps                               ideal clocks, 27,996 instances (+32.5 ps)
+tree, after repair                  +49.0 ps     +21.0 ps     +5.0 ps      margin 20; 1,395 hold buffers (+38.5 ps)
+first global route (taps stage)     -13.3 ps     +3.4 ps      +3.2 ps      by resistance; 6 endpoints (-217.0 ps)
+global route, stock, taps set       -171.7 ps    -63.7 ps     -41.8 ps     119 endpoints, before repair (-180.4 ps)
+global route, after repair          +16.5 ps     +24.4 ps     +4.0 ps      by resistance; margin 10 met (-45.9 ps)
+route stage's global route          +12.1 ps     +23.8 ps     +3.8 ps      by resistance, after 49 buffers (-89.6 ps)
+detailed route                                                             0 markers after 7 passes; 1.5 hours
+routed and extracted, before ECO    -17.9 ps     +22.6 ps     -3.1 ps      1 endpoint; 2 hold endpoints (-188.1 ps)
+round 1, own view                   +32.2 ps     +36.6 ps     +15.0 ps     1,121 hold buffers; 2,607 nets changed
+=================================== ============ ============ ============ ===========================================
+
+Placement and tree
+------------------
+
+The second global placement held ``credits_home`` and 21 cells with it
+(``global_place: 21 cells between the credit pins and credits_home* held
+with it``). After the tree its worst path, from ``core5_credit``, reads
++83.1 ps at SS on the placement estimate, behind a 148.4 ps hold buffer on
+the pin's input, where run ``top-signoff-6`` had needed three delay stages
+for +38.5 ps. The flow's clock report puts the register 35.7 ps after the
+port registers' mean at SS after the tree, 34.7 ps on the routing stage's
+global route and 46.0 ps on the routed extraction (79.2, 77.0 and 87.1 ps in
+run ``top-signoff-6``), within the specification's 58.8 ps.
+
+The reset's bypass, ``_22842_`` (NAND2x1 of ``kv_rst_n`` and ``test_mode``),
+now drives one BUFx3 beside it (``wire29487``), inserted by the placement
+stage's repair with the test controls free; the tree's database has no pin
+over the slew or load limits in shift mode on the placement estimate.
+
+Global route
+------------
+
+The taps stage's route, by resistance, read -13.3 ps of setup at SS on six
+endpoints, against -217.0 ps for the stock route from the tree of run
+``top-signoff-6``; hold met at both corners. M7 carried 1.1% of its
+resources and the total wire was 1,090,263 um, against 1,148,939 um for the
+stock route of the global-route stage from the same cells.
+
+The global-route stage routes stock first. On those wires, with the taps set
+on the resistance-aware ones, setup read -171.7 ps and hold -63.7 ps at SS
+(worst at the scan input of ``core2_data[14]``) and -41.8 ps at FF. Repair inserted 1,790 buffers in
+1,274 nets and resized 38 cells for slew and wire length, took setup from
+-99.7 to +7.2 ps in its own view (85 buffers removed, 65 inserted, 129 cells
+resized; ``RSZ-0062`` at the 10 ps margin) and inserted 82 hold buffers. The
+route after it, by resistance, read +16.5 ps at SS, +24.4 ps of hold at SS
+and +4.0 ps at FF, which meets the stage's margin of 10 ps for the first
+time on the top. It left 52 pins over the 320 ps slew limit, up to 822.6 ps
+at ``u_bank7/req_wdata[108]``: that net runs 337 um from one BUFx24 to the
+pins of ``u_bank3`` to ``u_bank7``, after setup repair had removed buffers
+that slew repair had put on it. The routing stage now repairs slew and wire
+length on the placement estimate before its own route: it found 31 slew
+violations and 33 long wires and inserted 49 buffers in 33 nets, and its
+route by resistance read +12.1 ps at SS (-89.6 ps in run ``top-signoff-6``).
+
+Detailed route and extraction
+-----------------------------
+
+The detailed route ended with 0 markers after seven passes (16,670, 2,915,
+2,125, 68, 7, 7, 0) in 1 hour 27 minutes. Its extraction reads -17.9 ps of setup at SS on one
+endpoint (``bank_req_wdata[220]`` into ``u_bank7``) and hold +22.6 ps at SS
+and -3.1 ps at FF on two endpoints between ``u_multicast`` distribution
+registers; run ``top-signoff-6`` read -188.1 ps on 200 endpoints here. The
+worst path leaves its register through an INVx4 and a chain of five BUFx2
+and one BUFx5, three of the BUFx2 driving 17 to 30 fF at 117 to 202 ps of
+slew, and reaches the bank's pin at 210.7 ps of slew::
+
+    arrival at SS, ps
+     843.1  bank_req_wdata[220] QN, clock at 750.7
+     890.0  INVx4, 31.6 fF
+    1043.9  place24935 BUFx2, 30.2 fF, 201.7 ps slew
+    1177.4  place24934 BUFx2, 29.7 fF
+    1312.0  place24933 BUFx2, 17.0 fF
+    1388.7  wire31058 BUFx5
+    1558.6  place24931 BUFx2, 25.4 fF, 170.6 ps slew
+    1603.7  u_bank7/req_wdata[220], 210.7 ps slew
+    1585.9  required: the bank's clock at 438.8, 22.3 ps setup
+     -17.9  slack
+
+With both test controls free, 31 pins stand over the slew limit on this
+extraction (none over a load limit), the worst 454.7 ps at ``place27449/A``;
+six of them are write-data pins of ``u_bank3``, ``u_bank4`` and ``u_bank7``.
+
+The first ECO round
+-------------------
+
+On that extraction the first round's slew repair (in both modes) found 193
+pins inside its 20% margin and inserted 177 buffers in 187 nets, setup
+repair resized 7 cells and inserted one buffer for 9 endpoints, and hold
+repair, to its 15 ps margin, inserted 1,121 hold buffers for 1,095
+endpoints; setup repair after them found no violation (``RSZ-0098``). Its own
+view reads +32.2 ps of setup at SS, hold +36.6 ps at SS and +15.0 ps at FF.
+It changed the pins or cells of 2,607 nets (3,736 in run
+``top-signoff-6``), and routes all 30,982 signal and clock nets again on
+their guides, the changed ones by resistance.
+
+Trials beside the run
+---------------------
+
+Resistance-aware routing with repair after it (flow of 100eb88, four
+threads, from the taps database of the trial in run ``top-signoff-6``). The
+global-route stage's first route by resistance read -2.8 ps of setup at SS on
+two endpoints after the taps were set. Repair's first slew fix then stopped
+with ``GRT-0183`` (heap underflow in 3D maze routing) on ``net24491``, the
+4 um net from buffer ``place24493`` to ``u_bank3/req_wdata[146]``, as in the
+trial of run ``top-signoff-6``, although ``grt::set_resistance_aware 0``
+had been given after the route. The fault is a known one of the installed
+router, fixed upstream after this release by recovering the edge instead of
+stopping. Hence the stock first route in the global-route stage.
+
+The ECO with the changed nets routed by resistance (four threads, on the
+routed database and extraction of run ``top-signoff-6``, flow of 100eb88 with
+``global_route -end_incremental -resistance_aware``). Repair read the same
+own view as that run's first round (+28.9 ps with this bank's views), changed
+3,740 nets, and the incremental route passed without ``GRT-0183``. The new
+route's extraction read -67.1 ps of setup at SS on 10 endpoints (TNS
+-0.207 ns), hold +19.9 ps at SS and +2.5 ps at FF, against -84.9 ps on 29
+endpoints (TNS -0.572 ns) with the stock assignment in that run. The worst
+path was again a chain of BUFx2 repeaters from the placement stage into
+``u_bank7`` (``bank_req_wdata[135]``), 96 ps below the round's own view. The
+ECO takes this assignment since 0d403a1.
+
+What comes next
+---------------
+
+- Finish the run: the first ECO round's route and extraction, the second
+  round, the final stage, the GDS and ``signoff run signoff/kvms.toml
+  --record -j 8``, with ``make flat-timing``, ``make check-ir-top`` and
+  ``make check-targets``.
+- The write data's repeaters: the placement stage splits the long nets with
+  BUFx2, which then drive 17 to 30 fF each; the extraction is 34 ps below
+  the global route on that chain. A stronger repeater for the strip's long
+  nets, chosen in the placement stage, would take that from the ECO.
+- The global-route stage's setup repair removes buffers that its slew repair
+  has just inserted (85 here); as in the ECO and the bank, it should keep
+  them (``-skip_buffer_removal``). Changing it redoes the stage and all
+  after it, so it waits for the next rebuild.

@@ -59,13 +59,19 @@ plan's section on RTL freeze and outline). Every open item stands in
 written after run `top-signoff-6`, and its verdict above is the one it gave
 without them.
 
-Global route is where the top loses its slack, and `runs/top-signoff-6.rst`
-gives the cause and the next steps. In a trial from that run's tree, the
-global router's resistance-aware layer assignment took the first global
-route from -217.0 ps to +1.6 ps of setup at SS (the long write-data nets off
-M2 and M3), but the repair after it stopped on a known fault of the installed
-global router (`GRT-0183`), so it is not in the flow yet. The top's next run
-is rebuilt from the tree on the banks of run `bank-signoff-7`.
+Run `top-signoff-7`, the top rebuilt from its floorplan on the banks of run
+`bank-signoff-7`, has run as far as its first ECO round; its record
+(`runs/top-signoff-7.rst`) runs to that round's repair, and the rounds'
+routes, the final stage and sign-off are still to run. Its flow holds `credits_home` and the
+cells between the credit pins and it at the pins' centre with one clock
+delay stage in place of three (46.0 ps after the port registers' mean on the
+routed extraction, within 58.8 ps), repairs the shift mode's nets too (the
+reset bypass is buffered from placement on), and assigns layers by
+resistance in its global routes. Its global route after repair reads
++16.5 ps of setup at SS (margin 10; -45.9 ps in `top-signoff-6`) and its
+routed extraction before the ECO -17.9 ps on one endpoint (-188.1 ps on 200).
+The table below keeps the figures of the last complete runs until this one
+has been signed off.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|

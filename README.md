@@ -112,7 +112,9 @@ One item stays open against the sign-off command itself. Its ir check adds
 each bank's power at a single node of the bank's 256 VDD pin shapes, so the
 top's figure is the drop of 85 mA through one via stack. The row in
 `signoff/pending` starts with `tool:`, and the runs of `top-signoff-2` to
-`top-signoff-6` (with signoff 1.6d) read the same figure again. Our own check
+`top-signoff-6` (with signoff 1.6d) read the same figure again, as did a run
+of the check alone on the routed top of `top-signoff-6` during run
+`top-signoff-7` (7.3527% and 6.7901%). Our own check
 stands in for it: `make check-ir-top` (`scripts/ir_spread.py`) writes the
 top's grid from OpenROAD as a SPICE deck with the bump feed points as sources,
 spreads each bank's current evenly over the grid nodes on its M5 pins, gives

@@ -145,9 +145,9 @@ top-signoff-5       ``credits_home`` -19.0 ps after the tree   three delay stage
 top-signoff-6       ``credits_home`` 73.2 ps after the port    register and the 21 cells from the credit    46.0 ps routed, +83.1 ps
                     registers' mean, over the 58.8 ps limit    pins held at the pins' centre, one delay     after the tree
                                                                stage                                        (``top-signoff-7``, part)
-top-signoff-6       each ECO round's new route of every net    changed nets' layers by resistance (a        open: -67.1 ps against
-                    took 113.4 and 71.8 ps from its own view   trial to keep untouched nets' wires stopped  -84.9 ps in a trial
-                                                               on ``DRT-1231``)
+top-signoff-6       each ECO round's new route of every net    changed nets' layers by resistance (a        26.6 ps from its own
+                    took 113.4 and 71.8 ps from its own view   trial to keep untouched nets' wires stopped  view, +5.6 ps
+                                                               on ``DRT-1231``)                             (``top-signoff-7``, part)
 top-signoff-6       five pins at 461 ps on the reset's         every ``repair_design`` with the test        bypass buffered from
                     ``test_mode`` bypass, constant in func     controls free                                placement (``top-signoff-7``)
 top-signoff-6       first global route -217.0 ps, the write    layers by resistance; repair on a stock      +16.5 ps after repair,

@@ -121,7 +121,8 @@ Run ``top-signoff-7``, with layers assigned by resistance in its global
 routes, has run as far as its first ECO round: global route after repair
 +16.5 ps (margin 10), the routing stage's global route +12.1 ps and the
 routed extraction before the ECO -17.9 ps on one endpoint, with hold -3.1 ps
-at FF on two (see its record). The table takes its figures when it is
+at FF on two, and the first ECO round +32.2 ps in its own view and +5.6 ps
+on its new route's extraction (see its record). The table takes its figures when it is
 complete.
 
 The margin column gives setup and hold. Extracted setup came within 4.5 ps

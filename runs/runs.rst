@@ -28,7 +28,7 @@ top-signoff-5    kvms      two-round ECO, sign-off  -34.5 ps  -113 ps   +6.6 ps 
 bank-signoff-6   kvms_bank rebuilt from empty, PASS +4.4 ps   0         +11.3 ps 0         0 judged  16,595         eac1634
 top-signoff-6    kvms      two-round ECO, FAIL      -46.5 ps  -259 ps   +12.4 ps 0         0 judged  187,096        9bcde70
 bank-signoff-7   kvms_bank second GR pass, PASS     +8.8 ps   0         +11.2 ps 0         0 judged  16,595         c591b1e
-top-signoff-7    kvms      routed, extracted (part) -17.9 ps  -17.9 ps  -3.1 ps  0         0 markers 187,096        e59e606
+top-signoff-7    kvms      ECO round 1 (part)       +5.6 ps   0         +10.9 ps 0         0 markers 187,096        0d403a1
 ================ ========= ======================== ========= ========= ======== ========= ========= ============== =======
 
 Records: ``trial-synthesis.rst``, ``top-place.rst``, ``bank-route.rst``,
@@ -38,7 +38,7 @@ the table), ``top-signoff-1.rst``, ``top-signoff-2.rst``,
 ``top-signoff-3.rst``, ``bank-signoff-4.rst``, ``bank-signoff-5.rst``,
 ``top-signoff-4.rst``, ``top-signoff-5.rst``, ``bank-signoff-6.rst``, ``top-signoff-6.rst``,
 ``bank-signoff-7.rst`` and ``top-signoff-7.rst`` (partial: to the first ECO
-round's repair).
+round's extraction).
 ``bank-place`` is the placement stage of ``bank-route`` (its record gives the
 placed figures). Pictures: ``kvms_bank_placed.png``, ``kvms_bank_routed.png``,
 ``kvms_placed.png``, ``kvms_congestion.png``, ``kvms_routed.png`` and

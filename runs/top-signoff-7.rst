@@ -5,10 +5,11 @@ The top rebuilt from its floorplan with the committed flow by ``make
 signoff-views`` at eight threads, on the banks of run ``bank-signoff-7``:
 placed at 23:24 with the placed bank's views, the tree at 23:28, the taps
 stage at 23:58, the global-route stage at 01:02 (flow of b00c530) and the
-routing stage at 02:58 (flow of e59e606); the first ECO round (flow of
-0d403a1) had repaired and was routing when this record was written. This
-record is partial: it runs to the first ECO round's repair, and the rounds'
-routes, the final stage and sign-off are still to run.
+routing stage at 02:58 (flow of e59e606) and the first ECO round at 04:34
+(flow of 0d403a1); the second round had begun its repair when this record
+was written. This record is partial: it runs to the first round's
+extraction, and the second round, the final stage and sign-off are still to
+run.
 
 What changed in the flow
 ------------------------
@@ -51,6 +52,7 @@ route stage's global route          +12.1 ps     +23.8 ps     +3.8 ps      by re
 detailed route                                                             0 markers after 7 passes; 1.5 hours
 routed and extracted, before ECO    -17.9 ps     +22.6 ps     -3.1 ps      1 endpoint; 2 hold endpoints (-188.1 ps)
 round 1, own view                   +32.2 ps     +36.6 ps     +15.0 ps     1,121 hold buffers; 2,607 nets changed
+round 1, routed and extracted       +5.6 ps      +34.4 ps     +10.9 ps     0 markers; 5 slew pins (-84.9 ps, 29 endp.)
 =================================== ============ ============ ============ ===========================================
 
 Placement and tree
@@ -134,8 +136,24 @@ repair, to its 15 ps margin, inserted 1,121 hold buffers for 1,095
 endpoints; setup repair after them found no violation (``RSZ-0098``). Its own
 view reads +32.2 ps of setup at SS, hold +36.6 ps at SS and +15.0 ps at FF.
 It changed the pins or cells of 2,607 nets (3,736 in run
-``top-signoff-6``), and routes all 30,982 signal and clock nets again on
-their guides, the changed ones by resistance.
+``top-signoff-6``), and routed all 30,982 signal and clock nets again on
+their guides, the changed ones by resistance, with 0 markers after eight
+passes (19,211 to 0) in about 1 hour 26 minutes.
+
+Its extraction meets setup and hold at both corners for the first time on
+the top: setup +5.6 ps at SS (``bank_req_wdata[106]`` into ``u_bank7``,
+again through a chain of BUFx2 and BUFx3 repeaters from the placement stage),
+hold +34.4 ps at SS and +10.9 ps at FF. The round's own view and its new
+route stand 26.6 ps apart (113.4 ps in run ``top-signoff-6``). The flow's
+clock report puts ``credits_home`` 25.5 ps after the port registers' mean at
+SS. Five pins stand over the slew limit, counted with the test controls
+free, up to 360.2 ps at ``place27541/A``; three of them are scan connections
+between the request registers held at the arbiter (``bank_req_addr[61]``'s
+QN at 345.8 ps and the scan inputs of ``bank_req_addr[62]`` and ``[53]``).
+All five were over the limit before the round as well, so its slew repair
+left them; why is not yet known. The second round therefore repairs
+(``eco2: setup 5.6 ps, hold 10.9 ps, 5 pins over their slew or load limits
+on the extraction, repair``) and routes every net again.
 
 Trials beside the run
 ---------------------
@@ -166,14 +184,15 @@ ECO takes this assignment since 0d403a1.
 What comes next
 ---------------
 
-- Finish the run: the first ECO round's route and extraction, the second
-  round, the final stage, the GDS and ``signoff run signoff/kvms.toml
+- Finish the run: the second ECO round, the final stage, the GDS and ``signoff run signoff/kvms.toml
   --record -j 8``, with ``make flat-timing``, ``make check-ir-top`` and
   ``make check-targets``.
 - The write data's repeaters: the placement stage splits the long nets with
   BUFx2, which then drive 17 to 30 fF each; the extraction is 34 ps below
   the global route on that chain. A stronger repeater for the strip's long
   nets, chosen in the placement stage, would take that from the ECO.
+- Find why the first round's slew repair left the scan connections between
+  the held request registers over the limit.
 - The global-route stage's setup repair removes buffers that its slew repair
   has just inserted (85 here); as in the ECO and the bank, it should keep
   them (``-skip_buffer_removal``). Changing it redoes the stage and all

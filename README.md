@@ -60,9 +60,9 @@ written after run `top-signoff-6`, and its verdict above is the one it gave
 without them.
 
 Run `top-signoff-7`, the top rebuilt from its floorplan on the banks of run
-`bank-signoff-7`, has run as far as its first ECO round; its record
-(`runs/top-signoff-7.rst`) runs to that round's repair, and the rounds'
-routes, the final stage and sign-off are still to run. Its flow holds `credits_home` and the
+`bank-signoff-7`, has run as far as its second ECO round; its record
+(`runs/top-signoff-7.rst`) runs to the first round's extraction, and the
+second round, the final stage and sign-off are still to run. Its flow holds `credits_home` and the
 cells between the credit pins and it at the pins' centre with one clock
 delay stage in place of three (46.0 ps after the port registers' mean on the
 routed extraction, within 58.8 ps), repairs the shift mode's nets too (the
@@ -70,6 +70,9 @@ reset bypass is buffered from placement on), and assigns layers by
 resistance in its global routes. Its global route after repair reads
 +16.5 ps of setup at SS (margin 10; -45.9 ps in `top-signoff-6`) and its
 routed extraction before the ECO -17.9 ps on one endpoint (-188.1 ps on 200).
+After the first ECO round's new route, setup reads +5.6 ps at SS and hold
++34.4 ps at SS and +10.9 ps at FF on the extraction, with five pins still
+over the slew limit for the second round.
 The table below keeps the figures of the last complete runs until this one
 has been signed off.
 

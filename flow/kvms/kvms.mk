@@ -56,8 +56,8 @@ kvms-route-global: $(KVMS_OUT)/8_route_global.odb
 	@cat $(KVMS_REPORTS)/route_global_slack.rpt | head -12
 kvms-route: $(KVMS_OUT)/9_route.odb
 	@grep -E "Number of violations" $(KVMS_OUT)/logs/9_route.log | tail -1 || true
-kvms-eco: $(KVMS_OUT)/9_eco2.odb
-	@cat $(KVMS_REPORTS)/eco_slack.rpt $(KVMS_REPORTS)/eco2_slack.rpt | head -24
+kvms-eco: $(KVMS_OUT)/9_eco3.odb
+	@cat $(KVMS_REPORTS)/eco_slack.rpt $(KVMS_REPORTS)/eco2_slack.rpt $(KVMS_REPORTS)/eco3_slack.rpt | head -36
 kvms-final: $(KVMS_OUT)/10_final.odb
 	@cat $(KVMS_REPORTS)/final_clock.rpt $(KVMS_REPORTS)/final_slack.rpt | head -60
 kvms-gds: $(KVMS_FINAL)/kvms.gds
@@ -74,7 +74,7 @@ define kvms_stage
 	$(or $(3),$(KVMS_ENV)) IN=$(2) OUT=$@.tmp $(KVMS_OPENROAD) $(1) > $(KVMS_OUT)/logs/$(notdir $(basename $@)).log 2>&1 \
 		|| { grep -v STA-1212 $(KVMS_OUT)/logs/$(notdir $(basename $@)).log | tail -20; exit 1; }
 	@mv $@.tmp $@
-	@grep -E "^(floorplan|scan_swap|power|scan_stitch|place|cts|route|eco|eco2|final):" $(KVMS_OUT)/logs/$(notdir $(basename $@)).log || true
+	@grep -E "^(floorplan|scan_swap|power|scan_stitch|place|cts|route|eco|eco2|eco3|final):" $(KVMS_OUT)/logs/$(notdir $(basename $@)).log || true
 endef
 
 # stamps: stage name, the files whose content the stage depends on, and
@@ -98,6 +98,7 @@ $(eval $(call kvms_stamp,route-global,$(KVMS_FLOW)/route_global.tcl $(KVMS_FLOW)
 $(eval $(call kvms_stamp,route,$(KVMS_FLOW)/route.tcl $(KVMS_REPORT) $(KVMS_ROUTED_SESSION),$(KVMS_TECH)/rc.tcl))
 $(eval $(call kvms_stamp,extract,$(KVMS_FLOW)/extract.tcl flow/common/extraction.tcl $(KVMS_SESSION) $(KVMS_BANK_LIBS),$(KVMS_TECH)/rc.tcl))
 $(eval $(call kvms_stamp,eco,$(KVMS_FLOW)/eco.tcl $(KVMS_FLOW)/clock.tcl $(KVMS_REPORT) $(KVMS_ROUTED_SESSION),$(KVMS_TECH)/rc.tcl))
+$(eval $(call kvms_stamp,eco-nets,$(KVMS_FLOW)/eco_nets.tcl $(KVMS_REPORT) $(KVMS_ROUTED_SESSION),$(KVMS_TECH)/rc.tcl))
 $(eval $(call kvms_stamp,final,$(KVMS_FLOW)/final.tcl flow/common/extraction.tcl $(KVMS_REPORT) $(KVMS_ROUTED_SESSION),$(KVMS_TECH)/rc.tcl))
 $(eval $(call kvms_stamp,gds,$(KVMS_FLOW)/gds.py $(KVMS_BANK_GDS) $(KVMS_BANK_VIEWS)/kvms_bank.lef $(KVMS_TECH)/tech.tcl))
 
@@ -158,9 +159,15 @@ $(KVMS_OUT)/9_eco.odb: $(KVMS_OUT)/9_route.odb $(KVMS_OUT)/9_route.spef $(KVMS_S
 $(KVMS_OUT)/9_eco2.odb: $(KVMS_OUT)/9_eco.odb $(KVMS_OUT)/9_eco.spef $(KVMS_STAMPS)/kvms-eco
 	$(call kvms_stage,$(KVMS_FLOW)/eco.tcl,$(KVMS_OUT)/9_eco.odb,$(KVMS_ENV) SPEF=$(KVMS_OUT)/9_eco.spef ECO_NAME=eco2)
 
+# The last round (eco_nets.tcl) changes only the nets it must, on the second
+# round's extraction, and routes only those again, or keeps the database
+# when that extraction meets timing and every limit.
+$(KVMS_OUT)/9_eco3.odb: $(KVMS_OUT)/9_eco2.odb $(KVMS_OUT)/9_eco2.spef $(KVMS_STAMPS)/kvms-eco-nets
+	$(call kvms_stage,$(KVMS_FLOW)/eco_nets.tcl,$(KVMS_OUT)/9_eco2.odb,$(KVMS_ENV) SPEF=$(KVMS_OUT)/9_eco2.spef ECO_NAME=eco3)
+
 # The final stage writes the database, DEF, netlist and SPEF per corner.
-$(KVMS_OUT)/10_final.odb: $(KVMS_OUT)/9_eco2.odb $(KVMS_STAMPS)/kvms-final
-	$(call kvms_stage,$(KVMS_FLOW)/final.tcl,$(KVMS_OUT)/9_eco2.odb)
+$(KVMS_OUT)/10_final.odb: $(KVMS_OUT)/9_eco3.odb $(KVMS_STAMPS)/kvms-final
+	$(call kvms_stage,$(KVMS_FLOW)/final.tcl,$(KVMS_OUT)/9_eco3.odb)
 
 # GDS from the final DEF, with the platform's cells and the routed bank's GDS
 # KLayout finds a relative LEF path from the DEF's folder, and with the bank's

@@ -6,10 +6,10 @@ signoff-views`` at eight threads, on the banks of run ``bank-signoff-7``:
 placed at 23:24 with the placed bank's views, the tree at 23:28, the taps
 stage at 23:58, the global-route stage at 01:02 (flow of b00c530) and the
 routing stage at 02:58 (flow of e59e606) and the first ECO round at 04:34
-(flow of 0d403a1); the second round had begun its repair when this record
-was written. This record is partial: it runs to the first round's
-extraction, and the second round, the final stage and sign-off are still to
-run.
+(flow of 0d403a1), the second round at 07:29 and the last round
+(``eco_nets.tcl``, flow of 4fe7a2c) at 08:37. The final stage on the last
+round was not signed off before the machine was replaced (see the end of
+this record).
 
 What changed in the flow
 ------------------------
@@ -181,19 +181,105 @@ path was again a chain of BUFx2 repeaters from the placement stage into
 ``u_bank7`` (``bank_req_wdata[135]``), 96 ps below the round's own view. The
 ECO takes this assignment since 0d403a1.
 
+The second ECO round
+--------------------
+
+On the first round's extraction the second round's slew repair (both modes)
+found 44 violations and inserted 29 buffers in 43 nets and resized one cell;
+setup repair inserted one buffer and resized four cells for five endpoints;
+hold repair inserted 111 hold buffers for 109 endpoints. Its own view read
++33.3 ps of setup at SS, hold +36.8 ps at SS and +15.0 ps at FF. It changed
+290 nets and routed all 33,440 signal and clock nets again on their guides,
+with 0 markers after eight passes (22,371, 3,013, 2,131, 68, 12, 9, ..., 0)
+in 1 hour 57 minutes, slowed by trials run beside it.
+
+Its final stage read +29.2 ps of setup at SS, hold +35.9 ps at SS, +22.7 ps
+at TT and +12.1 ps at FF; ``credits_home`` stood 26.8 ps after the port
+registers' mean at SS (735.2 against 708.4 ps). Six pins stood over the
+320 ps slew limit with the test controls free, up to 359.3 ps at
+``place27541/A``; the others were the QN outputs and scan inputs of the
+request registers ``bank_req_addr[61]``, ``[62]``, ``[52]`` and ``[53]``
+held at the arbiter, and ``wire29462/A``.
+
+A full sign-off run on that final database (signoff 1.6d, ``-j 6``, without
+``--record``) gave SIGNOFF FAIL with 25 checks passed. Slack and clocks
+failed only because their pending rows had nothing left to hold ("nothing
+fails under the pending row kvms:slack / kvms:clocks: remove the row"):
+setup and the port-register skew pass there. Electrical was open on the six
+slew pins in both modes, ir on its ``tool:`` row (7.3527% and 6.7901%,
+unchanged), and record failed since the run was compared with the figures
+recorded by run ``top-signoff-6`` (cell area 4552.1 against 4657.3 um² and
+setup +0.029 against -0.034 ns), which only a ``--record`` run updates. It
+read 494.77 mW of power, 1.0059e6 um of wire, hold +0.0121 ns and 31,585
+timing endpoints.
+
+Why the slew pins stayed
+------------------------
+
+The QN outputs of ``bank_req_addr[61]`` and ``[52]`` are SDFHx1 scan flops,
+which the generated technology set-up bars from resizing (every SDFH and
+SDFL cell is don't-use). Each drives 23.6 to 25.7 fF of routed wire, 36 um to
+a BUFx3 repeater, which gives up to 360 ps at the loads. ``repair_design``
+judges a net's wire by its Steiner estimate from the placement, on which
+these nets are short; it found no violation on them in either round. A trial
+of ``repair_design`` on the first round's database (its extraction read
+first) found 44 violations and left both nets. ``insert_buffer`` keeps the
+driver on the old net, so that the extraction, read again, put the long wire
+back on the driver; ``make_net`` and ``connect_pin`` stopped with
+``STA-0143``.
+
+The last round
+--------------
+
+Hence ``flow/kvms/eco_nets.tcl`` (4fe7a2c), a third round on the second
+round's extraction. It keeps the database when setup and hold meet and no pin
+is over its slew or load limit; otherwise it gives each net with a pin over
+its limit a BUFx4 beside the driver, moves the driver to a new net by odb,
+estimates both nets, repairs setup or hold only where they miss, and routes
+only the changed nets. On this run it read ``setup 29.2 ps, hold 12.1 ps,
+6 pins over`` and inserted ``eco_drive_1`` beside ``bank_req_addr[61]``'s QN
+and ``eco_drive_2`` beside ``[52]``'s QN; its own view read no pin over a
+limit, with setup and hold unchanged (+29.2, +35.9 and +12.1 ps). It changed
+four nets, two of them unrouted, and the incremental detailed route ended with
+0 markers after five passes (178, 119, 108, 2, 0) in 57 minutes, without
+``DRT-1231``.
+
+The final stage on it read +28.2 ps of setup at SS, hold +35.7 ps at SS,
++22.7 ps at TT and +11.8 ps at FF.
+
+What became of the run
+----------------------
+
+The machine was replaced before the final database after the last round was
+signed off, and the build folder went with it; the figures above are those
+that the stages printed and that the reports gave while the run stood. No
+sign-off verdict was recorded on the last round's database. The committed
+flow at 4fe7a2c holds every stage of this run at the content that ran it, so
+run ``top-signoff-8`` rebuilds both levels from an empty build folder with it.
+
+Stages after the first round
+----------------------------
+
+=================================== ============ ============ ============ ===========================================
+Stage                               SS setup     SS hold      FF hold      Note
+=================================== ============ ============ ============ ===========================================
+round 2, own view                   +33.3 ps     +36.8 ps     +15.0 ps     111 hold buffers, 29 slew buffers; 290 nets
+round 2, final stage                +29.2 ps     +35.9 ps     +12.1 ps     TT hold +22.7 ps; 6 slew pins
+round 3, own view                   +29.2 ps     +35.9 ps     +12.1 ps     2 drive buffers, 4 nets; 0 pins over
+round 3, final stage                +28.2 ps     +35.7 ps     +11.8 ps     TT hold +22.7 ps
+=================================== ============ ============ ============ ===========================================
+
 What comes next
 ---------------
 
-- Finish the run: the second ECO round, the final stage, the GDS and ``signoff run signoff/kvms.toml
-  --record -j 8``, with ``make flat-timing``, ``make check-ir-top`` and
-  ``make check-targets``.
+- Rebuild and sign off with ``signoff run signoff/kvms.toml --record``, with
+  ``make flat-timing``, ``make check-ir-top`` and ``make check-targets``
+  (run ``top-signoff-8``).
 - The write data's repeaters: the placement stage splits the long nets with
   BUFx2, which then drive 17 to 30 fF each; the extraction is 34 ps below
   the global route on that chain. A stronger repeater for the strip's long
   nets, chosen in the placement stage, would take that from the ECO.
-- Find why the first round's slew repair left the scan connections between
-  the held request registers over the limit.
 - The global-route stage's setup repair removes buffers that its slew repair
   has just inserted (85 here); as in the ECO and the bank, it should keep
   them (``-skip_buffer_removal``). Changing it redoes the stage and all
-  after it, so it waits for the next rebuild.
+  after it, so it waits for a rebuild that may change the top's figures.

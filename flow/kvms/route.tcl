@@ -39,6 +39,10 @@ global_connect
 check_placement
 
 # route
+# The detailed router runs alone on the machine, on 14 of its 15 cores; the
+# stage's other steps keep the level's 8 threads. The route repeats exactly
+# at a fixed count (up to run top-signoff-7 it ran at 8).
+set_thread_count 14
 detailed_route -output_drc $reports/route_drc.rpt -drc_report_iter_step 5 -droute_end_iter $route_iterations -verbose 1
 
 write_db $::env(OUT)

@@ -176,8 +176,8 @@ $(BANK_OUT)/kvms_bank_routed.png: $(BANK_FINAL)/kvms_bank.gds flow/common/pictur
 
 # abstract: one corner a session, the LEF with the slow one
 BANK_CORNERS := SS TT FF
-bank-abstract: $(foreach corner,$(BANK_CORNERS),$(BANK_OUT)/abstract/kvms_bank_$(corner).lib) \
-	$(BANK_OUT)/abstract/kvms_bank.lef
+bank-abstract: $(foreach corner,$(BANK_CORNERS),$(BANK_OUT)/abstract/kvms_bank_$(corner).lib \
+	$(BANK_OUT)/abstract/kvms_bank_$(corner)_early.lib) $(BANK_OUT)/abstract/kvms_bank.lef
 
 $(STAMPS)/bank-abstract: FORCE
 	@$(STAMP) $@ flow/common/abstract.tcl $(OPEN_SCRIPTS)
@@ -190,9 +190,13 @@ $(BANK_OUT)/abstract/kvms_bank_%.lib: $(BANK_OUT)/9_place.odb $(STAMPS)/bank-abs
 $(BANK_OUT)/abstract/kvms_bank.lef: $(BANK_OUT)/abstract/kvms_bank_SS.lib
 	@test -s $@
 
+# the early library of each corner comes with the late one
+$(BANK_OUT)/abstract/kvms_bank_%_early.lib: $(BANK_OUT)/abstract/kvms_bank_%.lib
+	@test -s $@
+
 # abstract of the routed bank, on its extracted parasitics
-bank-abstract-final: $(foreach corner,$(BANK_CORNERS),$(BANK_OUT)/abstract_final/kvms_bank_$(corner).lib) \
-	$(BANK_OUT)/abstract_final/kvms_bank.lef
+bank-abstract-final: $(foreach corner,$(BANK_CORNERS),$(BANK_OUT)/abstract_final/kvms_bank_$(corner).lib \
+	$(BANK_OUT)/abstract_final/kvms_bank_$(corner)_early.lib) $(BANK_OUT)/abstract_final/kvms_bank.lef
 
 $(BANK_OUT)/abstract_final/kvms_bank_%.lib: $(BANK_OUT)/13_final.odb $(STAMPS)/bank-abstract
 	@mkdir -p $(BANK_OUT)/logs
@@ -201,6 +205,9 @@ $(BANK_OUT)/abstract_final/kvms_bank_%.lib: $(BANK_OUT)/13_final.odb $(STAMPS)/b
 		|| { tail -20 $(BANK_OUT)/logs/abstract_final_$*.log; exit 1; }
 
 $(BANK_OUT)/abstract_final/kvms_bank.lef: $(BANK_OUT)/abstract_final/kvms_bank_SS.lib
+	@test -s $@
+
+$(BANK_OUT)/abstract_final/kvms_bank_%_early.lib: $(BANK_OUT)/abstract_final/kvms_bank_%.lib
 	@test -s $@
 
 # checks on the placed bank, in both modes

@@ -25,7 +25,7 @@ VIEWS_CHECK := $(VIEWS_OUT)/check
 VIEWS_CELL_LISTS := dont_use cts_buffers hold_cells tie_cells fill_cells
 
 VIEWS_BANK_FILES := $(addprefix $(VIEWS_BANK)/,kvms_bank.gds kvms_bank.lef kvms_bank.v kvms_bank.def kvms_bank.odb \
-	$(foreach corner,$(VIEWS_CORNERS),kvms_bank_$(corner).lib kvms_bank_$(corner).spef) \
+	$(foreach corner,$(VIEWS_CORNERS),kvms_bank_$(corner).lib kvms_bank_$(corner)_early.lib kvms_bank_$(corner).spef) \
 	$(foreach mode,$(VIEWS_MODES),kvms_bank_$(mode).sdc))
 VIEWS_KVMS_FILES := $(addprefix $(VIEWS_KVMS)/,kvms.gds kvms.lef kvms.v kvms.def kvms.odb \
 	$(foreach corner,$(VIEWS_CORNERS),kvms_$(corner).lib kvms_$(corner).spef) \

@@ -10,7 +10,8 @@ define_corners SS
 foreach lib $tech(libs,SS,$tech(base_flavour)) {
   read_liberty -corner SS $lib
 }
-read_liberty -corner SS $::env(BANK_VIEWS)/kvms_bank_SS.lib
+read_liberty -corner SS -max $::env(BANK_VIEWS)/kvms_bank_SS.lib
+read_liberty -corner SS -min $::env(BANK_VIEWS)/kvms_bank_SS_early.lib
 read_db $::env(IN)
 
 # constraints

@@ -148,3 +148,112 @@ if {$limited == 0} {
 }
 puts "abstract: $written setup tables over [llength $slews] input slews and hold values written with derates"
 puts "abstract: $limited input pins limited to $input_slew_limit ps of transition"
+
+# clock-to-output arcs
+# write_timing_model writes each output's arc from the late paths alone,
+# without derates, and gives the output pin the capacitance of the block's
+# own wire, which the arc already holds: the parent counted that wire twice
+# (42.6 ps late at ret_data[205] at SS) and took the late arc for its early
+# analysis as well (up to 20 ps late), so the top's hold on paths from a
+# bank's outputs was optimistic (make check-abstract, run bank-signoff-8).
+# The output pins' capacitance goes to zero, and each arc is moved so that
+# the parent, which derates the block as one cell by the factors of this
+# SDC, reads at the SDC's load the arrival that this session reads with the
+# block's own derates (twice the derate on the SRAMs): the late arrival in
+# this library, and the early one in a second library, LEVEL_CORNER_early.lib,
+# which the parent reads for its early analysis.
+set derate {}
+foreach line [split $text \n] {
+    if {[regexp {^\s*set_timing_derate\s+-(early|late)\s+-cell_delay\s+([0-9.]+)\s*$} $line -> side factor]} {
+        dict set derate $side $factor
+    }
+}
+if {![dict exists $derate early] || ![dict exists $derate late]} {
+    error "abstract: no early and late cell derate in $sdc"
+}
+set derated {}
+foreach port [all_outputs] {
+    set pin [sta::get_port_pin $port]
+    foreach rf {rise fall} {
+        foreach side {max min} {
+            set value [get_property $pin arrival_${side}_$rf]
+            if {![string is double -strict $value] || abs($value) > 1e6} {
+                error "abstract: no $side arrival at output [get_full_name $port] $rf"
+            }
+            dict set derated [get_full_name $port] $rf $side $value
+        }
+    }
+}
+unset_timing_derate
+set shifts {}
+foreach port [all_outputs] {
+    set name [get_full_name $port]
+    set pin [sta::get_port_pin $port]
+    foreach rf {rise fall} {
+        set nominal [get_property $pin arrival_max_$rf]
+        dict set shifts $name $rf late \
+            [expr {[dict get $derated $name $rf max] / [dict get $derate late] - $nominal}]
+        dict set shifts $name $rf early \
+            [expr {[dict get $derated $name $rf min] / [dict get $derate early] - $nominal}]
+    }
+}
+set handle [open $lib]
+set lines [split [read $handle] \n]
+close $handle
+set late_lines {}
+set early_lines {}
+set pin ""
+set table ""
+set arcs 0
+set zeroed 0
+set widest {0 ""}
+foreach line $lines {
+    set early_line $line
+    if {[regexp {^(\s*library\s*\()\s*([^)\s]+)\s*(\).*)$} $line -> head name tail]} {
+        set early_line "$head${name}_early$tail"
+    } elseif {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+        set table ""
+    } elseif {[regexp {^\s*bus\(} $line]} {
+        set pin ""
+        set table ""
+    } elseif {[dict exists $shifts $pin] && [regexp {^(\s*capacitance\s*:\s*)[-0-9.eE+]+;} $line -> head]} {
+        set line "${head}0;"
+        set early_line $line
+        incr zeroed
+    } elseif {[regexp {^\s*timing_type\s*:\s*(\S+);} $line -> type]} {
+        if {$type ne "rising_edge"} {
+            set table ""
+        }
+    } elseif {[dict exists $shifts $pin] && [regexp {^\s*(cell_rise|cell_fall|rise_transition|fall_transition)\(} $line -> table]} {
+    } elseif {$table in {cell_rise cell_fall} && [regexp {^(\s*values\(")([^"]*)("\);.*)$} $line -> head values tail]} {
+        set rf [expr {$table eq "cell_rise" ? "rise" : "fall"}]
+        set late_values {}
+        set early_values {}
+        foreach value [split $values ,] {
+            set value [string trim $value]
+            lappend late_values [format %.5f [expr {max(0.0, $value + [dict get $shifts $pin $rf late])}]]
+            lappend early_values [format %.5f [expr {max(0.0, $value + [dict get $shifts $pin $rf early])}]]
+        }
+        set line "$head[join $late_values ,]$tail"
+        set early_line "$head[join $early_values ,]$tail"
+        set gap [expr {[dict get $shifts $pin $rf late] - [dict get $shifts $pin $rf early]}]
+        if {$gap > [lindex $widest 0]} {
+            set widest [list $gap "$pin $rf"]
+        }
+        set table ""
+        incr arcs
+    }
+    lappend late_lines $line
+    lappend early_lines $early_line
+}
+if {$arcs != 2 * [dict size $shifts] || $zeroed != [dict size $shifts]} {
+    error "abstract: $arcs output arcs and $zeroed output pins moved in $lib for [dict size $shifts] outputs"
+}
+set handle [open $lib w]
+puts -nonewline $handle [join $late_lines \n]
+close $handle
+set handle [open $out/${level}_${corner}_early.lib w]
+puts -nonewline $handle [join $early_lines \n]
+close $handle
+puts "abstract: $arcs output arcs written with derates, late here and early in ${level}_${corner}_early.lib;\
+    widest gap [format %.1f [lindex $widest 0]] ps at [lindex $widest 1]; $zeroed output pins at zero capacitance"

@@ -34,7 +34,8 @@ define_corners $corner
 foreach lib $tech(libs,$corner,$tech(base_flavour)) {
   read_liberty -corner $corner $lib
 }
-read_liberty -corner $corner $::env(BANK_VIEWS)/kvms_bank_$corner.lib
+read_liberty -corner $corner -max $::env(BANK_VIEWS)/kvms_bank_$corner.lib
+read_liberty -corner $corner -min $::env(BANK_VIEWS)/kvms_bank_${corner}_early.lib
 read_db $::env(IN)
 set ::clock_tree_built 1
 read_sdc $model_sdc

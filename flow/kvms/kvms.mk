@@ -20,8 +20,10 @@ KVMS_BANK_OUT ?= build/kvms_bank
 KVMS_BANK_PLACED_VIEWS ?= $(KVMS_BANK_OUT)/abstract
 KVMS_BANK_VIEWS ?= $(KVMS_BANK_OUT)/abstract_final
 KVMS_BANK_LEF = $(KVMS_BANK_PLACED_VIEWS)/kvms_bank.lef
-KVMS_BANK_PLACED_LIBS = $(foreach corner,SS TT FF,$(KVMS_BANK_PLACED_VIEWS)/kvms_bank_$(corner).lib)
-KVMS_BANK_LIBS = $(foreach corner,SS TT FF,$(KVMS_BANK_VIEWS)/kvms_bank_$(corner).lib)
+KVMS_BANK_PLACED_LIBS = $(foreach corner,SS TT FF,$(KVMS_BANK_PLACED_VIEWS)/kvms_bank_$(corner).lib \
+	$(KVMS_BANK_PLACED_VIEWS)/kvms_bank_$(corner)_early.lib)
+KVMS_BANK_LIBS = $(foreach corner,SS TT FF,$(KVMS_BANK_VIEWS)/kvms_bank_$(corner).lib \
+	$(KVMS_BANK_VIEWS)/kvms_bank_$(corner)_early.lib)
 KVMS_BANK_GDS ?= $(KVMS_BANK_OUT)/final/kvms_bank.gds
 
 # The placed bank and its settings, held to the floorplan and scan targets.

@@ -10,18 +10,23 @@ file mkdir $reports
 set bank_views $::env(BANK_VIEWS)
 
 # Standard cells first, so that the session's units are their ps and fF.
+# The bank's late library serves the late analysis and its early library
+# the early one (see flow/common/abstract.tcl).
 if {[info exists timing_corners]} {
   define_corners {*}$timing_corners
   foreach name $timing_corners {
-    foreach lib [concat $tech(libs,$name,$tech(base_flavour)) [list $bank_views/kvms_bank_$name.lib]] {
+    foreach lib $tech(libs,$name,$tech(base_flavour)) {
       read_liberty -corner $name $lib
     }
+    read_liberty -corner $name -max $bank_views/kvms_bank_$name.lib
+    read_liberty -corner $name -min $bank_views/kvms_bank_${name}_early.lib
   }
 } else {
   foreach lib $tech(libs,$corner_setup,$tech(base_flavour)) {
     read_liberty $lib
   }
-  read_liberty $bank_views/kvms_bank_$corner_setup.lib
+  read_liberty -max $bank_views/kvms_bank_$corner_setup.lib
+  read_liberty -min $bank_views/kvms_bank_${corner_setup}_early.lib
 }
 
 read_db $::env(IN)

@@ -171,7 +171,11 @@ the bank came out with every one of its 16 recorded sign-off figures equal
 to the earlier run's (``bank-signoff-6`` against ``bank-signoff-5``), and the
 top repeated an interrupted attempt of the same flow to the 0.1 ps at every
 stage (``top-signoff-6``), at a fixed eight threads. A stage can therefore
-be judged on its own by running it again on the previous checkpoint.
+be judged on its own by running it again on the previous checkpoint. The
+detailed router is the exception: on another replaced machine the bank
+repeated run ``bank-signoff-7`` to the 0.1 ps up to its global route, and its
+routed extraction then read -12.5 ps against -13.6 ps, and +8.7 ps against
++8.8 ps at sign-off (``bank-signoff-8``), at the same eight threads.
 
 Building the top's views brought up two more points about
 ``write_timing_model``. It sets the SDC's derates aside, so its arcs come out

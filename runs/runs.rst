@@ -28,7 +28,8 @@ top-signoff-5    kvms      two-round ECO, sign-off  -34.5 ps  -113 ps   +6.6 ps 
 bank-signoff-6   kvms_bank rebuilt from empty, PASS +4.4 ps   0         +11.3 ps 0         0 judged  16,595         eac1634
 top-signoff-6    kvms      two-round ECO, FAIL      -46.5 ps  -259 ps   +12.4 ps 0         0 judged  187,096        9bcde70
 bank-signoff-7   kvms_bank second GR pass, PASS     +8.8 ps   0         +11.2 ps 0         0 judged  16,595         c591b1e
-top-signoff-7    kvms      ECO round 1 (part)       +5.6 ps   0         +10.9 ps 0         0 markers 187,096        0d403a1
+top-signoff-7    kvms      three ECO rounds, final  +28.2 ps  0         +11.8 ps 0         0 markers 187,096        4fe7a2c
+bank-signoff-8   kvms_bank rebuilt from empty, PASS +8.7 ps   0         +11.6 ps 0         0 judged  16,595         53be8ec
 ================ ========= ======================== ========= ========= ======== ========= ========= ============== =======
 
 Records: ``trial-synthesis.rst``, ``top-place.rst``, ``bank-route.rst``,
@@ -37,8 +38,8 @@ Records: ``trial-synthesis.rst``, ``top-place.rst``, ``bank-route.rst``,
 the table), ``top-signoff-1.rst``, ``top-signoff-2.rst``,
 ``top-signoff-3.rst``, ``bank-signoff-4.rst``, ``bank-signoff-5.rst``,
 ``top-signoff-4.rst``, ``top-signoff-5.rst``, ``bank-signoff-6.rst``, ``top-signoff-6.rst``,
-``bank-signoff-7.rst`` and ``top-signoff-7.rst`` (partial: to the first ECO
-round's extraction).
+``bank-signoff-7.rst``, ``top-signoff-7.rst`` (to the last ECO round's final
+stage; not signed off, lost with its machine) and ``bank-signoff-8.rst``.
 ``bank-place`` is the placement stage of ``bank-route`` (its record gives the
 placed figures). Pictures: ``kvms_bank_placed.png``, ``kvms_bank_routed.png``,
 ``kvms_placed.png``, ``kvms_congestion.png``, ``kvms_routed.png`` and

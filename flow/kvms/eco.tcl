@@ -239,8 +239,10 @@ foreach net [$block getNets] {
 }
 puts "$eco_name: $unrouted nets routed again"
 # The detailed router runs alone on the machine, on 14 of its 15 cores; the
-# stage's other steps keep the level's 8 threads. The route repeats exactly
-# at a fixed count (up to run top-signoff-7 it ran at 8).
+# stage's other steps keep the level's 8 threads (up to run top-signoff-7 the
+# router ran at 8). At a fixed count its result still varied between runs:
+# the bank's extraction read -13.6 and -12.5 ps after the same global route
+# (runs bank-signoff-7 and bank-signoff-8).
 set_thread_count 14
 file delete $reports/${eco_name}_drc.rpt
 detailed_route -output_drc $reports/${eco_name}_drc.rpt -drc_report_iter_step 5 -droute_end_iter $route_iterations -verbose 1

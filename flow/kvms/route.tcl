@@ -40,8 +40,10 @@ check_placement
 
 # route
 # The detailed router runs alone on the machine, on 14 of its 15 cores; the
-# stage's other steps keep the level's 8 threads. The route repeats exactly
-# at a fixed count (up to run top-signoff-7 it ran at 8).
+# stage's other steps keep the level's 8 threads (up to run top-signoff-7 the
+# router ran at 8). At a fixed count its result still varied between runs:
+# the bank's extraction read -13.6 and -12.5 ps after the same global route
+# (runs bank-signoff-7 and bank-signoff-8).
 set_thread_count 14
 detailed_route -output_drc $reports/route_drc.rpt -drc_report_iter_step 5 -droute_end_iter $route_iterations -verbose 1
 

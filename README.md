@@ -21,16 +21,16 @@ in [runs/](runs/runs.rst).
 
 ## Status
 
-The design is **not signed off**. The bank partition `kvms_bank` is: its
-full sign-off run gives SIGNOFF PASS (run `bank-signoff-7`, flow of c591b1e,
-setup +8.8 ps at SS, hold +11.2 ps at FF), and every stage margin of the bank
-now holds (global route +12.9 ps after repair against 10, from -7.6 ps in
-run `bank-signoff-6`, whose bank also gave SIGNOFF PASS and passed
-`signoff run --release`). The top is routed to GDS with the banks merged. Its
-last complete sign-off with a verdict better than FAIL is run `top-signoff-5`
-(SIGNOFF OPEN, setup -34.5 ps at SS). Run `top-signoff-6` (flow of eac1634,
-ECO of 9bcde70, on the banks of run `bank-signoff-6`) ended at SIGNOFF FAIL (26 checks passed; clocks and electrical failed,
-ir and slack open); it is open on:
+The design is **not signed off**. The bank partition `kvms_bank` is: rebuilt
+from an empty build folder on a replaced machine, its full sign-off run gives
+SIGNOFF PASS (run `bank-signoff-8`, flow of 4fe7a2c, setup +8.7 ps at SS, hold
++11.6 ps at FF), as runs `bank-signoff-7` and `bank-signoff-6` did, and every
+stage margin of the bank holds (global route +12.9 ps after repair against
+10). The top is routed to GDS with the banks merged. Its last complete
+sign-off with a verdict better than FAIL is run `top-signoff-5` (SIGNOFF OPEN,
+setup -34.5 ps at SS). Run `top-signoff-6` (flow of eac1634, ECO of 9bcde70,
+on the banks of run `bank-signoff-6`) ended at SIGNOFF FAIL (26 checks passed;
+clocks and electrical failed, ir and slack open); it is open on:
 
 - setup at SS, -46.5 ps on 17 endpoints (TNS -0.259 ns), every one a
   write-data pin of `u_bank7` fed from the request registers at the west end
@@ -59,20 +59,23 @@ plan's section on RTL freeze and outline). Every open item stands in
 written after run `top-signoff-6`, and its verdict above is the one it gave
 without them.
 
-Run `top-signoff-7`, the top rebuilt from its floorplan on the banks of run
-`bank-signoff-7`, has run as far as its second ECO round; its record
-(`runs/top-signoff-7.rst`) runs to the first round's extraction, and the
-second round, the final stage and sign-off are still to run. Its flow holds `credits_home` and the
-cells between the credit pins and it at the pins' centre with one clock
-delay stage in place of three (46.0 ps after the port registers' mean on the
-routed extraction, within 58.8 ps), repairs the shift mode's nets too (the
-reset bypass is buffered from placement on), and assigns layers by
-resistance in its global routes. Its global route after repair reads
-+16.5 ps of setup at SS (margin 10; -45.9 ps in `top-signoff-6`) and its
-routed extraction before the ECO -17.9 ps on one endpoint (-188.1 ps on 200).
-After the first ECO round's new route, setup reads +5.6 ps at SS and hold
-+34.4 ps at SS and +10.9 ps at FF on the extraction, with five pins still
-over the slew limit for the second round.
+Run `top-signoff-7`, the top rebuilt on the banks of run `bank-signoff-7`
+with `credits_home` held at the credit pins, the shift mode's nets repaired
+and layers assigned by resistance, met its stage margin at global route
+(+16.5 ps after repair against 10) and, after three ECO rounds, read +28.2 ps
+of setup at SS, hold +35.7 ps at SS and +11.8 ps at FF in its final stage,
+with no pin over the slew limit in the last round's own view and
+`credits_home` 26.8 ps after the port registers' mean on the second round's
+final stage (within 58.8 ps). A sign-off run
+on its second round (+29.2 ps) failed only on six slew pins, on the pending
+rows that it no longer needed, and on the comparison with run
+`top-signoff-6`'s recorded figures; the last round cleared those pins, and the
+machine was replaced before that database was signed off
+(`runs/top-signoff-7.rst`). Run `top-signoff-8` rebuilds the top from its
+floorplan with the bank abstract of 53be8ec, which writes the bank's output
+pins at zero capacitance and gives the top an early library for its hold
+(the abstract's worst optimism against the flat bank falls from 46.2 to
+8.3 ps, `runs/bank-signoff-8.rst`), and routes in detail at 14 threads.
 The table below keeps the figures of the last complete runs until this one
 has been signed off.
 
@@ -80,8 +83,8 @@ has been signed off.
 |---|---|---|---|---|
 | Line rate, sustained workload (7 entries) | at least 95% | 98.94% | `bank-signoff-5`, `top-signoff-5` | 6bd4797 |
 | First line after descriptor | at most 16 cycles | 15 | `bank-signoff-5`, `top-signoff-5` | 6bd4797 |
-| kv_clk 850 MHz setup at SS, bank | met | +8.8 ps | `bank-signoff-7` | c591b1e |
-| Hold at SS, TT and FF, bank | met | +28.1 ps (SS), +19.3 ps (TT), +11.2 ps (FF) | `bank-signoff-7` | c591b1e |
+| kv_clk 850 MHz setup at SS, bank | met | +8.7 ps | `bank-signoff-8` | 4fe7a2c |
+| Hold at SS, TT and FF, bank | met | +26.6 ps (SS), +19.0 ps (TT), +11.6 ps (FF) | `bank-signoff-8` | 4fe7a2c |
 | kv_clk setup at SS, top | met | -46.5 ps on 17 endpoints: open (-34.5 ps on 7 in `top-signoff-5`) | `top-signoff-6` | 9bcde70 |
 | Hold at SS, TT and FF, top | met | +32.2 ps (SS), +22.5 ps (TT), +12.4 ps (FF) | `top-signoff-6` | 9bcde70 |
 | Placed setup WNS at SS | no worse than -59 ps | bank +25.8 ps, top +34.7 ps (+32.5 ps in `top-signoff-6`) | `bank-signoff-4`, `top-signoff-5`, `top-signoff-6` | 2f3d862, 6bd4797, eac1634 |
@@ -101,7 +104,7 @@ has been signed off.
 | Scan shift through every chain (own check) | every chain | 20 of 20 chains on the routed top, 0 flops off a chain | make check-scan-bank, check-scan-top, `top-signoff-5` | 6bd4797 |
 | No control output unknown after reset (own check) | none | 0 in 9 windows | make check-x-reset, `top-signoff-5` | 6bd4797 |
 | Flat timing of both levels (own check) | met | func: setup at SS -44.6 ps on 17 endpoints (open), hold +26.8 ps (SS) and +11.4 ps (FF); shift: met | make flat-timing, `top-signoff-6` | 9bcde70 |
-| Bank abstract against the flat bank (own check) | within 2 ps | inputs within 1.8 ps, outputs' latest arrival up to 2.6 ps early and earliest arrival up to 46.2 ps late (open) | make check-abstract, views of `bank-signoff-7` | c591b1e |
+| Bank abstract against the flat bank (own check) | within 2 ps | inputs within 1.8 ps; outputs' latest arrival up to 5.1 ps early and earliest arrival up to 8.3 ps late (open; 46.2 ps with the script of 4fe7a2c) | make check-abstract, views of `bank-signoff-8` | 53be8ec |
 | Cells | about 177,000 placed | 195,941 routed (bank 20,430, top 32,501) | `bank-signoff-7`, `top-signoff-6` (make check-targets) | c591b1e, 9bcde70 |
 
 Figures that rest on the SRAMs' typical-only timing view (derated 10%) and

@@ -184,17 +184,55 @@ foreach port [all_outputs] {
         }
     }
 }
-unset_timing_derate
+# Each arc is read at the output's load in the SDC and moved to the derated
+# arrival there. The arrival without derates differed from the arc read at
+# that load by up to 7.2 ps (ret_data[181] at SS, run bank-signoff-8), so
+# the arc itself is the reference.
+proc table_at {indices values x} {
+    set last [expr {[llength $indices] - 2}]
+    for {set i 0} {$i <= $last} {incr i} {
+        if {$x <= [lindex $indices [expr {$i + 1}]] || $i == $last} {
+            set x0 [lindex $indices $i]
+            set x1 [lindex $indices [expr {$i + 1}]]
+            set y0 [lindex $values $i]
+            set y1 [lindex $values [expr {$i + 1}]]
+            return [expr {$y0 + ($y1 - $y0) * ($x - $x0) / ($x1 - $x0)}]
+        }
+    }
+    error "abstract: a table of fewer than two points"
+}
+set handle [open $lib]
+set lines [split [read $handle] \n]
+close $handle
 set shifts {}
-foreach port [all_outputs] {
-    set name [get_full_name $port]
-    set pin [sta::get_port_pin $port]
-    foreach rf {rise fall} {
-        set nominal [get_property $pin arrival_max_$rf]
-        dict set shifts $name $rf late \
-            [expr {[dict get $derated $name $rf max] / [dict get $derate late] - $nominal}]
-        dict set shifts $name $rf early \
-            [expr {[dict get $derated $name $rf min] / [dict get $derate early] - $nominal}]
+set pin ""
+set table ""
+set indices {}
+foreach line $lines {
+    if {[regexp {^\s*capacitive_load_unit\s*\(([^)]*)\)} $line -> unit] && [string map {" " ""} $unit] ne "1,fF"} {
+        error "abstract: $lib gives loads in $unit, not fF"
+    } elseif {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+        set table ""
+    } elseif {[regexp {^\s*bus\(} $line]} {
+        set pin ""
+        set table ""
+    } elseif {[regexp {^\s*timing_type\s*:\s*(\S+);} $line -> type] && $type ne "rising_edge"} {
+        set table ""
+    } elseif {[dict exists $derated $pin] && [regexp {^\s*(cell_rise|cell_fall|rise_transition|fall_transition)\(} $line -> table]} {
+    } elseif {$table in {cell_rise cell_fall} && [regexp {^\s*index_1\("([^"]*)"\)} $line -> text_indices]} {
+        set indices [split [string map {" " ""} $text_indices] ,]
+    } elseif {$table in {cell_rise cell_fall} && [regexp {^\s*values\("([^"]*)"\)} $line -> text_values]} {
+        set rf [expr {$table eq "cell_rise" ? "rise" : "fall"}]
+        set load [expr {[sta::port_ext_pin_cap [get_ports $pin] max] * 1e15}]
+        set arc [table_at $indices [split [string map {" " ""} $text_values] ,] $load]
+        dict set shifts $pin $rf late [expr {[dict get $derated $pin $rf max] / [dict get $derate late] - $arc}]
+        dict set shifts $pin $rf early [expr {[dict get $derated $pin $rf min] / [dict get $derate early] - $arc}]
+        set table ""
+    }
+}
+foreach name [dict keys $derated] {
+    if {![dict exists $shifts $name rise] || ![dict exists $shifts $name fall]} {
+        error "abstract: no clock-to-output arc for $name in $lib"
     }
 }
 set handle [open $lib]

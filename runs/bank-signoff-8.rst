@@ -61,38 +61,42 @@ abstract put that output's latest arrival 42.6 ps late and its earliest
   early analysis too, although the bank's earliest arrival at an output is up
   to 20 ps before its latest at SS without derates (``ret_data[239]``).
 
-The abstract script (53be8ec) now sets every output pin's capacitance to
-zero and moves each clock-to-output arc so that the top, which derates the
-bank as one cell by the SDC's 5%, reads at the SDC's load the arrival that
+The abstract script now sets every output pin's capacitance to zero and
+moves each clock-to-output arc so that the top, which derates the bank as
+one cell by the SDC's 5%, reads at the output's SDC load the arrival that
 the bank's own session reads with its own derates: the late arrival in
 ``kvms_bank_CORNER.lib`` and the early one in ``kvms_bank_CORNER_early.lib``.
 The top's sessions read the first with ``read_liberty -max`` and the second
-with ``-min``. Written again from this run's routed bank:
+with ``-min``. The first version (53be8ec) took the arrival without derates
+as the arc's value at that load; the arc read at the load differed from it
+by up to 7.2 ps (``ret_data[181]`` at SS), so the second (b1bef32) reads the
+arc itself. Written again from this run's routed bank:
 
-===================================== ================== ==================
-``make check-abstract``               Script of 4fe7a2c  Script of 53be8ec
-===================================== ================== ==================
-checks optimistic by more than 2 ps   685 of 2,332       350 of 2,332
-worst, earliest arrival at an output  46.2 ps (SS)       8.3 ps (FF,
-                                                         ``ret_data[181]``)
-worst, latest arrival at an output    2.6 ps             5.1 ps (SS,
-                                                         ``ret_data[57]``)
-``ret_data[205]`` at SS, late / early -42.6 / +46.2 ps   -4.9 / +4.0 ps
-inputs' setup and hold                within 1.8 ps      the same
-===================================== ================== ==================
+===================================== ============= ============= =============
+``make check-abstract``               4fe7a2c       53be8ec       b1bef32
+===================================== ============= ============= =============
+checks optimistic by more than 2 ps   685 of 2,332  350 of 2,332  290 of 2,332
+worst, earliest arrival at an output  46.2 ps (SS)  8.3 ps (FF)   1.8 ps (FF)
+worst, latest arrival at an output    2.6 ps        5.1 ps (SS)   2.6 ps (SS)
+``ret_data[205]`` at SS, late / early -42.6 / +46.2 -4.9 / +4.0   +2.6 / -1.9
+inputs' setup and hold, worst         1.8 ps        1.8 ps        1.8 ps
+===================================== ============= ============= =============
 
 (Optimism is positive: an earlier latest or a later earliest arrival than
-the flat bank's.) The check still fails against its 2 ps. The output pins'
-capacitance was partly real: with it at zero, 247 outputs read their latest
-arrival 2 to 5.1 ps early at SS, and the earliest arrival stays up to 8.3 ps
-late at FF on pins whose arc is 8 to 9 ps high at the wrapper's load in both
-analyses. Calibrating each arc at the SDC's load, rather than zeroing the
-pin's capacitance, is the next step.
+the flat bank's, in ps.) The check still fails against its 2 ps, on every
+output's latest arrival at SS by 2.6 ps. That remainder is one offset of
+every output: at SS both arrivals of each output come out 1.9 to 2.6 ps
+early, at FF 1.8 to 1.9 ps late, as if the clock reached the bank's clock
+pin at another time in the two views; its cause is not yet known. A trial
+that gave the abstract's session the SDC's driving cell on the clock port
+moved every output 20 ps late, so the wrapper's flat bank does not see that
+cell's edge either.
+
+The top's placement on these views (run ``top-signoff-8``) reads +63.2 ps of
+setup at SS, against +31.4 ps with the views of 4fe7a2c (+68.2 ps with
+those of 53be8ec).
 
 Sign-off reads one Liberty file a corner for a hardened block
 (``signoff/kvms.toml``), so its hold at the top takes the late library and
 leaves out the early one; flat timing (``make flat-timing``) times the top's
 hold on the bank's outputs from the bank's netlist and extraction.
-
-The top's placement on these views (run ``top-signoff-8``) reads +68.2 ps of
-setup at SS, against +31.4 ps with the views of the earlier script.

@@ -72,10 +72,11 @@ rows that it no longer needed, and on the comparison with run
 `top-signoff-6`'s recorded figures; the last round cleared those pins, and the
 machine was replaced before that database was signed off
 (`runs/top-signoff-7.rst`). Run `top-signoff-8` rebuilds the top from its
-floorplan with the bank abstract of 53be8ec, which writes the bank's output
-pins at zero capacitance and gives the top an early library for its hold
-(the abstract's worst optimism against the flat bank falls from 46.2 to
-8.3 ps, `runs/bank-signoff-8.rst`), and routes in detail at 14 threads.
+floorplan with the bank abstract of b1bef32, which writes the bank's output
+pins at zero capacitance, calibrates each output arc at its budgeted load
+and gives the top an early library for its hold (the abstract's worst
+optimism against the flat bank falls from 46.2 to 2.6 ps,
+`runs/bank-signoff-8.rst`), and routes in detail at 14 threads.
 The table below keeps the figures of the last complete runs until this one
 has been signed off.
 
@@ -104,7 +105,7 @@ has been signed off.
 | Scan shift through every chain (own check) | every chain | 20 of 20 chains on the routed top, 0 flops off a chain | make check-scan-bank, check-scan-top, `top-signoff-5` | 6bd4797 |
 | No control output unknown after reset (own check) | none | 0 in 9 windows | make check-x-reset, `top-signoff-5` | 6bd4797 |
 | Flat timing of both levels (own check) | met | func: setup at SS -44.6 ps on 17 endpoints (open), hold +26.8 ps (SS) and +11.4 ps (FF); shift: met | make flat-timing, `top-signoff-6` | 9bcde70 |
-| Bank abstract against the flat bank (own check) | within 2 ps | inputs within 1.8 ps; outputs' latest arrival up to 5.1 ps early and earliest arrival up to 8.3 ps late (open; 46.2 ps with the script of 4fe7a2c) | make check-abstract, views of `bank-signoff-8` | 53be8ec |
+| Bank abstract against the flat bank (own check) | within 2 ps | inputs and outputs' earliest arrivals within 1.8 ps; every output's latest arrival 2.6 ps early at SS, one offset of all outputs (open; 46.2 ps with the script of 4fe7a2c) | make check-abstract, views of `bank-signoff-8` | b1bef32 |
 | Cells | about 177,000 placed | 195,941 routed (bank 20,430, top 32,501) | `bank-signoff-7`, `top-signoff-6` (make check-targets) | c591b1e, 9bcde70 |
 
 Figures that rest on the SRAMs' typical-only timing view (derated 10%) and

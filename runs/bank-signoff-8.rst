@@ -87,10 +87,16 @@ the flat bank's, in ps.) The check still fails against its 2 ps, on every
 output's latest arrival at SS by 2.6 ps. That remainder is one offset of
 every output: at SS both arrivals of each output come out 1.9 to 2.6 ps
 early, at FF 1.8 to 1.9 ps late, as if the clock reached the bank's clock
-pin at another time in the two views; its cause is not yet known. A trial
-that gave the abstract's session the SDC's driving cell on the clock port
-moved every output 20 ps late, so the wrapper's flat bank does not see that
-cell's edge either.
+pin at another time in the two views. The arcs are tables over the load
+alone, written from an ideal edge at the bank's clock pin, while the flat
+bank's first clock stage sees the edge that the wrapper's driver gives it.
+Two trials gave the abstract's session the edge of the SDC's driving cell on
+the clock port (BUFx4, 50.1 ps at SS into the bank's clock net alone): with
+the cell, and with its edge as an input transition, every output came out
+20.2 ps late at SS and 9.9 ps at FF, since behind the wrapper the pin's edge
+is much sharper. An arc that also follows the clock pin's edge, or an edge
+taken from the top's clock tree, would remove the rest; the check stays open
+until then.
 
 The top's placement on these views (run ``top-signoff-8``) reads +63.2 ps of
 setup at SS, against +31.4 ps with the views of 4fe7a2c (+68.2 ps with

@@ -10,6 +10,10 @@ then ``signoff run signoff/kvms_bank.toml --record -j 4`` (15:25 to 15:40).
 
 Verdict: **SIGNOFF PASS**, 28 checks passed (rebuilt, frozen, antenna,
 levels, faults and record not applicable, each with its reason).
+``signoff run signoff/kvms_bank.toml --release -j 4`` (its own ``--out``,
+16:12 to 16:27) on the same build: **SIGNOFF PASS** with the release bars,
+29 checks passed, record among them (16 of 16 figures equal to those
+recorded).
 
 Stages
 ------

@@ -67,7 +67,7 @@ plan's section on RTL freeze and outline).
 | kv_clk setup at SS, top | met | +5.6 ps (flat timing +7.2 ps) | `top-signoff-8` | b1bef32 |
 | Hold at SS, TT and FF, top | met | +30.3 ps (SS), +20.6 ps (TT), +11.5 ps (FF) | `top-signoff-8` | b1bef32 |
 | Placed setup WNS at SS | no worse than -59 ps | bank +25.8 ps, top +63.2 ps | `bank-signoff-4`, `top-signoff-8` | 2f3d862, b1bef32 |
-| scan_clk 100 MHz, shift | met | top +5.50 ns | `top-signoff-5` | 6bd4797 |
+| scan_clk 100 MHz, shift | met | top +5.54 ns (flat timing, shift) | `top-signoff-8` (make flat-timing) | b1bef32 |
 | Partition utilization | 54% starting | 53.6% at floorplan, 57.1% routed | `bank-signoff-8` (make check-targets) | 4fe7a2c |
 | Top channels | at most 12 um | 8.064 um | `top-signoff-8` (make check-targets) | b1bef32 |
 | Outline | 2:1, fixed at RTL freeze | 611.712 x 305.856 um, 187,095.8 um² (goals pass) | `top-signoff-5` | 6bd4797 |

@@ -146,3 +146,13 @@ extraction, whose global routes assigned layers the stock way; since run
 capacitance per um of M5 and M7 fell (0.124 and 0.089 fF/um) while M4's
 rose (0.214 fF/um); that change of assignment is the likely cause, not yet shown. The estimates are to be fitted again to this
 extraction, which changes every stage of the top from its placement.
+
+The release bars
+----------------
+
+``signoff run signoff/kvms.toml --release -j 6`` (its own ``--out``) was
+started at 19:56 on the same build. By 20:22 every check that had ended
+passed except ir, which fails under the release bars (7.3524% and 6.7899%,
+the ``tool:`` item, which a release may not leave open). drc had not ended
+when this record was written, and the run was stopped with the session, so
+it gave no verdict.

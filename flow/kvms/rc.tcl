@@ -1,16 +1,22 @@
 # kvms layer estimates fitted to the top's extraction
 # Sourced after the technology set-up's rc.tcl, which carries the platform's
-# layer values. On the routed top of run top-signoff-1, make check-targets
-# (layer RC: unit R and C of each layer fitted over the routed nets against
-# the extracted parasitics) found six figures more than the specification's
-# 10% off those values:
-#   R: M2 +56%, M3 +16%, M4 +13%, M7 +14%;  C: M6 -17%, M7 +40%
-# (estimate against extraction). Those six take the fitted values here, the
-# platform's divided by (1 + error); the other figures were within 10% and
-# keep the platform's values. The bank keeps the platform's values, with which
-# it was signed off.
-set_layer_rc -layer M2 -resistance 2.9635E-02 -capacitance 1.84542E-01
-set_layer_rc -layer M3 -resistance 3.1315E-02 -capacitance 1.53955E-01
-set_layer_rc -layer M4 -resistance 1.7972E-02 -capacitance 1.89434E-01
-set_layer_rc -layer M6 -resistance 1.18619E-02 -capacitance 2.1222E-01
-set_layer_rc -layer M7 -resistance 1.0992E-02 -capacitance 1.0502E-01
+# layer values. Each of M2 to M7 takes the unit R and C that make
+# check-targets fitted over the routed nets of run top-signoff-8 against its
+# extracted parasitics (build/checks/targets/kvms_layers.json of that run).
+# The values before, fitted to run top-signoff-1 whose global routes assigned
+# layers the stock way, stood off that extraction by (estimate against
+# extraction):
+#   R: M2 -0.6%, M3 -0.7%, M4 +0.2%, M5 +4.6%, M6 +4.6%, M7 +6.2%
+#   C: M2 -5.4%, M3 +8.9%, M4 -11.6%, M5 +38.5%, M6 -7.9%, M7 +18.2%
+# against the specification's 10% a layer. Since run top-signoff-7 the global
+# routes assign long nets to layers by resistance, which likely leaves M5 and M7
+# sparse and their coupling low; every layer is refitted, not only the three
+# over the limit, so that none sits near it. Units as in the platform's
+# set_layer_rc: resistance in kohm/um, capacitance in fF/um.
+# The bank keeps the platform's values, with which it signs off.
+set_layer_rc -layer M2 -resistance 2.9805E-02 -capacitance 1.9513E-01
+set_layer_rc -layer M3 -resistance 3.1551E-02 -capacitance 1.4143E-01
+set_layer_rc -layer M4 -resistance 1.7932E-02 -capacitance 2.1425E-01
+set_layer_rc -layer M5 -resistance 1.8456E-02 -capacitance 1.2386E-01
+set_layer_rc -layer M6 -resistance 1.1343E-02 -capacitance 2.3044E-01
+set_layer_rc -layer M7 -resistance 1.0350E-02 -capacitance 8.8819E-02

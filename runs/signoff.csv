@@ -1,20 +1,20 @@
 name,figure,value
 kvms,bench_first_line_cycles,15
 kvms,bench_line_rate_pct,98.94
-kvms,cell_area_um2,4585.83
+kvms,cell_area_um2,4545.1
 kvms,core_area_um2,183019
 kvms,die_area_um2,187096
 kvms,die_aspect,2
 kvms,excepted_endpoints,1754
 kvms,exceptions,6
-kvms,hold_slack_ns,0.011494
+kvms,hold_slack_ns,0.009935
 kvms,max_delays_ns,9.176
 kvms,period_ns,1.176
-kvms,power_mw,494.592
-kvms,setup_slack_ns,0.005564
+kvms,power_mw,494.544
+kvms,setup_slack_ns,0.018118
 kvms,synth_cells,20082
 kvms,timed_endpoints,31585
-kvms,wire_length_um,1.0053e+06
+kvms,wire_length_um,1.0041e+06
 kvms_bank,bench_first_line_cycles,15
 kvms_bank,bench_line_rate_pct,98.94
 kvms_bank,cell_area_um2,2686.92

@@ -238,8 +238,7 @@ Liberty keeps a setup arc on ``kv_rst_n``, which is only the model's reading of
 its ``set_max_delay`` and may be set false. Shift mode is timed on the netlist
 and SPEF with ``kvms_shift.sdc``. ``make check-abstract-top`` compares the
 Liberty at SS with the top's own timing on every port and fails beyond 5 ps.
-It passed in run ``top-signoff-4`` (2,751 arcs within 0.01 ps), and no later
-record gives it.
+It passes on run ``top-signoff-9`` (2,751 arcs within 0.01 ps).
 
 The SRAMs inside the banks have a typical view only, which every corner
 derates by 10%. Timing figures that pass through them are estimates.

@@ -165,7 +165,13 @@ layer RC, kvms                       fail       M7 C +32%; the other eleven figu
 ``make checks``, scan and reset      pass       20 chains on the routed top, 1,483 shift cycles;
                                                 no control output unknown in 9 windows
 channels, pin order, SLVT, bank util pass       8.064 um, 2,406 of 2,406 in order, 0% SLVT
+``make views``, check-abstract-top   pass       every view of both levels; the top's Liberty at SS
+                                                within 0.01 ps of its own timing on 2,751 arcs
 ==================================== ========== =====================================================
+
+``make views`` ran on this run's build folder (00:05 to 00:10), not from a
+clean checkout, so the hand-off views' build from an empty folder is still
+to be shown.
 
 Flat timing's setup at SS (+8.7 ps) is the bank's own worst path inside
 ``u_bank7``, which the top's view, on the abstract, does not hold. The top's

@@ -53,6 +53,7 @@ and on layer estimates fitted again to the previous run's extraction. Its
 stage margins hold (tree +34.6 ps against 20, global route +28.6 ps against
 10, extraction within 10.5 ps of global route), one ECO round closed it, and
 the detailed router took 21 minutes at 14 threads.
+
 The RTL was frozen at commit 116d285 and changed once since, at ebc1aae, for
 two findings of the design review (R14, R16) shown by failing tests (see the
 plan's section on RTL freeze and outline).
@@ -106,6 +107,17 @@ with ngspice. On the routed top of run `top-signoff-9` it reads 1.454% on
 VDD and 1.347% on VSS at the banks' pins and 0.891% at the top's own cells,
 against 2.25%, and passes. Its failing input (`make check-ir-top-fail`, every bank at
 ten times its power) fails on both rails.
+
+## Release
+
+No release has been made. Release 1.0 waits for one run of `make signoff`
+from a clean checkout, which has not been run, and for the top's layer RC
+item above. `make views` has built every hand-off view of both levels on the
+build folder of run `top-signoff-9` (not from an empty one), and the top's
+Liberty at SS agrees with its own timing within 0.01 ps on all 2,751 port
+arcs (`check-abstract-top`). Run `top-signoff-8`'s `signoff run --release`
+was stopped before drc ended, with ir failing under the release bars, and
+run `top-signoff-9` has not been tried with them.
 
 ## Tools
 

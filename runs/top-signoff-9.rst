@@ -171,7 +171,18 @@ channels, pin order, SLVT, bank util pass       8.064 um, 2,406 of 2,406 in orde
 
 ``make views`` ran on this run's build folder (00:05 to 00:10), not from a
 clean checkout, so the hand-off views' build from an empty folder is still
-to be shown.
+to be shown. Its check of the top's Liberty at SS against the top's own
+extracted timing (``build/views/check/kvms_abstract_SS.txt``, outputs at
+their pin capacitance plus their external load):
+
+========= ======= ================ ================ ======================
+Arcs      Ports   Liberty - own,   Liberty - own,   Most optimistic
+                  lowest           highest
+========= ======= ================ ================ ======================
+setup     328     -0.01 ps         +0.00 ps         ``wr_data[114]``
+hold      328     -0.00 ps         +0.01 ps         ``wr_data[4]``
+output    2,095   -0.01 ps         +0.01 ps         ``core6_data[137]``
+========= ======= ================ ================ ======================
 
 Flat timing's setup at SS (+8.7 ps) is the bank's own worst path inside
 ``u_bank7``, which the top's view, on the abstract, does not hold. The top's
@@ -188,3 +199,13 @@ spans -0.088 to +0.179 fF/um from the 10th to the 90th percentile (median
 route, so the item stays in ``signoff/pending`` with this figure and cause.
 The median net-delay error, which weighs each layer by its use, passes at
 2.6%.
+
+The release bars
+----------------
+
+``signoff run signoff/kvms.toml --release -j 8`` (its own ``--out``, 00:14
+to 00:39) on the same build: SIGNOFF FAIL, 29 passed, failed: ir. Under the
+release bars the ``tool:`` item may not stay open, so ir fails with the same
+7.3524% and 6.7899%. Every other check passes, drc included (385 of 1,922
+windows, no judged marker), and the record check compares all 18 figures
+with ``runs/signoff.csv``.

@@ -115,9 +115,10 @@ from a clean checkout, which has not been run, and for the top's layer RC
 item above. `make views` has built every hand-off view of both levels on the
 build folder of run `top-signoff-9` (not from an empty one), and the top's
 Liberty at SS agrees with its own timing within 0.01 ps on all 2,751 port
-arcs (`check-abstract-top`). Run `top-signoff-8`'s `signoff run --release`
-was stopped before drc ended, with ir failing under the release bars, and
-run `top-signoff-9` has not been tried with them.
+arcs (`check-abstract-top`). `signoff run --release` passes at the bank
+(run `bank-signoff-8`) and gives SIGNOFF FAIL at the top (run
+`top-signoff-9`): 29 checks pass, and ir fails, since the release bars
+allow no open `tool:` item.
 
 ## Tools
 

@@ -63,26 +63,29 @@ Stage margins
 Setup is repaired to 20 ps after the clock tree and to 10 ps at global route.
 Hold is repaired to 5 ps at the tree, to 12 ps at the bank's global route and
 ECO, and to 15 ps in the top's ECO. Extraction must come within 30 ps of the
-global route's setup figure. WNS and TNS are at SS for setup and at FF for
-hold, each after the stage's repair unless the row says otherwise.
+global route's setup figure. Each row is after the stage's repair unless it
+says otherwise. Hold TNS at SS was -11,604.3 ps at the bank and -86,980.0 ps
+at the top before the tree's repair and -20.4 ps at the top's global route
+with the taps set, and 0 at every other stage. Setup TNS at FF is 0 at every
+stage.
 
 Bank, run ``bank-signoff-8``:
 
-================================== ======== ========== ========== ========== =========
-Stage                              Margin   SS setup   SS TNS     FF hold    FF TNS
-================================== ======== ========== ========== ========== =========
+================================== ======== ========== ========== ========== ========== ========== =========
+Stage                              Margin   SS setup   SS TNS     SS hold    FF setup   FF hold    FF TNS
+================================== ======== ========== ========== ========== ========== ========== =========
 placed (ideal clocks)                       +25.8 ps   0
-tree, before repair                         -8.2 ps    -25.7 ps   -33.4 ps   -9,920 ps
-tree, after repair                 20 / 5   +30.8 ps   0          +4.9 ps    0
-global route, before repair                 -19.2 ps   -165.2 ps  -4.3 ps    -153.2 ps
-global route, first repair                  -7.6 ps    -7.6 ps    +11.8 ps   0
-global route, after repair         10 / 12  +12.9 ps   0          +11.8 ps   0
-routed and extracted                        -12.5 ps   -54.5 ps   +8.8 ps    0
-first ECO round, own view          5 / 12   +11.4 ps   0          +12.0 ps   0
-first ECO round, extracted                  -10.2 ps   -10.2 ps   +11.5 ps   0
-second ECO round, own view         5 / 12   +7.8 ps    0          +12.0 ps   0
-final, extracted                   0 / 5    +8.7 ps    0          +11.6 ps   0
-================================== ======== ========== ========== ========== =========
+tree, before repair                         -8.2 ps    -25.7 ps   -45.0 ps   +154.4 ps  -33.4 ps   -9,920 ps
+tree, after repair                 20 / 5   +30.8 ps   0          +18.1 ps   +154.3 ps  +4.9 ps    0
+global route, before repair                 -19.2 ps   -165.2 ps  +11.1 ps   +151.2 ps  -4.3 ps    -153.2 ps
+global route, first repair                  -7.6 ps    -7.6 ps    +26.7 ps   +151.2 ps  +11.8 ps   0
+global route, after repair         10 / 12  +12.9 ps   0          +26.7 ps   +151.2 ps  +11.8 ps   0
+routed and extracted                        -12.5 ps   -54.5 ps   +27.4 ps   +125.7 ps  +8.8 ps    0
+first ECO round, own view          5 / 12   +11.4 ps   0          +27.4 ps   +125.7 ps  +12.0 ps   0
+first ECO round, extracted                  -10.2 ps   -10.2 ps   +26.7 ps   +123.1 ps  +11.5 ps   0
+second ECO round, own view         5 / 12   +7.8 ps    0          +26.7 ps   +125.7 ps  +12.0 ps   0
+final, extracted                   0 / 5    +8.7 ps    0          +26.6 ps   +125.2 ps  +11.6 ps   0
+================================== ======== ========== ========== ========== ========== ========== =========
 
 The row "global route, first repair" is the stage's first repair on the
 route of its changes. Its second pass steps a delay cell down and meets the
@@ -90,21 +93,21 @@ margin.
 
 Top, run ``top-signoff-9``:
 
-================================== ======== ========== ========== ========== =========
-Stage                              Margin   SS setup   SS TNS     FF hold    FF TNS
-================================== ======== ========== ========== ========== =========
+================================== ======== ========== ========== ========== ========== ========== =========
+Stage                              Margin   SS setup   SS TNS     SS hold    FF setup   FF hold    FF TNS
+================================== ======== ========== ========== ========== ========== ========== =========
 placed (ideal clocks)                       +63.2 ps   0
-tree, before repair                         +34.0 ps   0          -61.8 ps   -58,553 ps
-tree, after repair                 20 / 5   +34.6 ps   0          +5.0 ps    0
-first global route, taps stage              -6.7 ps    -12.5 ps   -1.2 ps    -1.2 ps
-global route, taps set                      -143.0 ps  -5,427 ps  -17.0 ps   -519.3 ps
-global route, after repair         10 / 5   +28.6 ps   0          -3.9 ps    -24.4 ps
-routing stage's global route                +28.5 ps   0          -3.4 ps    -29.6 ps
-routed and extracted, before ECO            -18.2 ps   -42.6 ps   -1.1 ps    -2.5 ps
-first ECO round, own view          25 / 15  +25.1 ps   0          +15.0 ps   0
-first ECO round, extracted                  +18.1 ps   0          +9.9 ps    0
-final, extracted                   0 / 0    +18.1 ps   0          +9.9 ps    0
-================================== ======== ========== ========== ========== =========
+tree, before repair                         +34.0 ps   0          -95.1 ps   +312.8 ps  -61.8 ps   -58,553 ps
+tree, after repair                 20 / 5   +34.6 ps   0          +21.5 ps   +312.8 ps  +5.0 ps    0
+first global route, taps stage              -6.7 ps    -12.5 ps   +8.7 ps    +312.7 ps  -1.2 ps    -1.2 ps
+global route, taps set                      -143.0 ps  -5,427 ps  -8.3 ps    +300.0 ps  -17.0 ps   -519.3 ps
+global route, after repair         10 / 5   +28.6 ps   0          +7.5 ps    +312.6 ps  -3.9 ps    -24.4 ps
+routing stage's global route                +28.5 ps   0          +8.3 ps    +311.7 ps  -3.4 ps    -29.6 ps
+routed and extracted, before ECO            -18.2 ps   -42.6 ps   +13.4 ps   +324.9 ps  -1.1 ps    -2.5 ps
+first ECO round, own view          25 / 15  +25.1 ps   0          +29.5 ps   +310.4 ps  +15.0 ps   0
+first ECO round, extracted                  +18.1 ps   0          +29.8 ps   +300.2 ps  +9.9 ps    0
+final, extracted                   0 / 0    +18.1 ps   0          +27.6 ps   +302.0 ps  +9.9 ps    0
+================================== ======== ========== ========== ========== ========== ========== =========
 
 The margin column gives setup and hold. Extracted setup came within 4.2 ps
 of global route's at the bank (run ``bank-signoff-8``) and within 10.5 ps at

@@ -562,4 +562,5 @@ def main():
     os._exit(1 if report.failed else 0)
 
 
-main()
+if __name__ == "__main__":
+    main()

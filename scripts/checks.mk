@@ -105,6 +105,16 @@ check-targets:
 	$(CHECK_TARGETS) --bank-floorplan $(CHECK_BANK_FLOORPLAN) --bank-db $(CHECK_BANK_DB) --top-db $(CHECK_KVMS_DB) \
 		--out $(TARGETS_OUT)
 
+# A report, not a check: how far each layer's fitted unit R and C would move
+# over another draw of the same nets (bootstrap), at both levels
+.PHONY: layer-fit-interval
+layer-fit-interval:
+	mkdir -p $(TARGETS_OUT)
+	$(CHECKS_PYTHON) scripts/layer_fit_interval.py --db $(CHECK_BANK_DB) --spef $(CHECK_BANK_SPEF) \
+		--out $(TARGETS_OUT)/kvms_bank_layer_interval.txt
+	$(CHECKS_PYTHON) scripts/layer_fit_interval.py --db $(CHECK_KVMS_DB) --spef $(CHECK_KVMS_SPEF) \
+		--out $(TARGETS_OUT)/kvms_layer_interval.txt
+
 # Each item must fail on a broken copy: an extra SRAM in the bank's floorplan,
 # u_bank0 moved 5 um west with desc_data[0] moved past the east end of the
 # pins, every third bank cell in SLVT, reports whose extracted WNS is 36 ps

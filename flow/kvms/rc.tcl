@@ -13,10 +13,16 @@
 # sparse and their coupling low; every layer is refitted, not only the three
 # over the limit, so that none sits near it. Units as in the platform's
 # set_layer_rc: resistance in kohm/um, capacitance in fF/um.
+# M7 alone was refitted to run top-signoff-9, in which every other value stood
+# within 1.2% of its extraction: M7 C read 0.0675 fF/um against 0.0888, with
+# 0.0560 to 0.0775 as the 5th to 95th percentile over resampled nets (make
+# layer-fit-interval), so the miss was not a draw of the nets. M7 carries 1.3%
+# of the top's signal wire, mostly short vertical hops without neighbours on
+# their layer, which leaves its coupling low.
 # The bank keeps the platform's values, with which it signs off.
 set_layer_rc -layer M2 -resistance 2.9805E-02 -capacitance 1.9513E-01
 set_layer_rc -layer M3 -resistance 3.1551E-02 -capacitance 1.4143E-01
 set_layer_rc -layer M4 -resistance 1.7932E-02 -capacitance 2.1425E-01
 set_layer_rc -layer M5 -resistance 1.8456E-02 -capacitance 1.2386E-01
 set_layer_rc -layer M6 -resistance 1.1343E-02 -capacitance 2.3044E-01
-set_layer_rc -layer M7 -resistance 1.0350E-02 -capacitance 8.8819E-02
+set_layer_rc -layer M7 -resistance 1.0350E-02 -capacitance 6.7539E-02

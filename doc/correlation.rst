@@ -52,10 +52,31 @@ and 18% high, and M4's 12% low (run ``top-signoff-8``). Every layer of the top w
 extraction for run ``top-signoff-9``. In that run eleven of the top's twelve
 figures are within 1%, and M7's capacitance fails at +32%. M7 carries 1.3%
 of the top's routed signal wire (13,342 of 991,096 um, 4.6 um a net on
-average), so the fit hardly constrains it: its value moved from 0.105 to
-0.089 and 0.068 fF/um over runs ``top-signoff-1``, ``-8`` and ``-9``. The
-item stays open in ``signoff/pending``. The median net-delay error, which
-weighs each layer by its use, passes.
+average), and its value moved from 0.105 to 0.089 and 0.068 fF/um over runs
+``top-signoff-1``, ``-8`` and ``-9``. Within one run the fit is firmer than
+that spread suggests: ``make layer-fit-interval`` repeats the fit over 400
+resampled draws of the same nets (seed 1) and gives each figure's 5th and
+95th percentile.
+
+===== ========================= ========================= =========================
+Layer Top C fit (fF/um)         5th to 95th percentile    wire (um)
+===== ========================= ========================= =========================
+M2    0.1928                    0.1914 to 0.1941          262,529
+M3    0.1413                    0.1391 to 0.1437          170,355
+M4    0.2138                    0.2122 to 0.2152          268,006
+M5    0.1228                    0.1170 to 0.1273          57,496
+M6    0.2328                    0.2310 to 0.2344          197,182
+M7    0.0675                    0.0560 to 0.0775          12,467
+===== ========================= ========================= =========================
+
+(run ``top-signoff-9``; the wire column counts the nets of at least 5 um
+that the fit uses). The estimate's 0.0888 lies outside M7's interval, so
+its miss is a change of the routes between runs, not a draw of the nets. M7
+alone was fitted again to 0.0675 (commit c3f0479), with the other eleven
+values kept where they had converged, and the release run judges it. The
+bank's widest interval is M2's capacitance, 0.1576 to 0.1690 fF/um about
+0.1631 (run ``bank-signoff-8``). The median net-delay error, which weighs
+each layer by its use, passes.
 
 Stage margins
 -------------

@@ -189,6 +189,9 @@ bank-signoff-8      every output's latest arrival 2.6 ps early each arc a table 
 top-signoff-8       layer RC of the top M5 C +39%, M7 C +18%,  M2 to M7 fitted again to this run's          eleven within 1%, M7 C +32%
                     M4 C -12%, fitted before the global routes extraction                                   (``top-signoff-9``), open
                     assigned layers by resistance
+top-signoff-9       layer RC of the top M7 C +32% on 1.3% of   M7 alone fitted again to this run            M7 C -11% (``release-1.0``),
+                    the signal wire, the other eleven within   (0.0675 fF/um), the others kept              open after three fits
+                    1%
 =================== ========================================== ============================================ ==============================
 
 Two lessons stand out. Every global route moved the top's clock spine and
@@ -217,9 +220,12 @@ be judged on its own by running it again on the previous checkpoint. The
 detailed router is the exception: on another replaced machine the bank
 repeated run ``bank-signoff-7`` to the 0.1 ps up to its global route, and its
 routed extraction then read -12.5 ps against -13.6 ps, and +8.7 ps against
-+8.8 ps at sign-off (``bank-signoff-8``), at the same eight threads. Since
-run ``top-signoff-8`` the top's router runs at 14 threads, and no top has
-yet been built twice at that count.
++8.8 ps at sign-off (``bank-signoff-8``), at the same eight threads. The
+release run drew the bank once more: the same to its global route, then a
+detailed route with 16 more vias, -13.6 ps at the routed extraction again
+and +8.8 ps at sign-off (``release-1.0``). Since run ``top-signoff-8`` the
+top's router runs at 14 threads, and no top has yet been built twice from
+the same inputs at that count.
 
 Building the top's views brought up two more points about
 ``write_timing_model``. It sets the SDC's derates aside, so its arcs come out

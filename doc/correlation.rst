@@ -5,7 +5,7 @@ Each level is timed before routing on estimates and after routing on its own
 extraction, and the flow repairs at every stage with a margin for what the
 next one adds. The tables below give how far the estimates stood from the
 extraction, and what each stage left against its margin, in the final runs of
-both levels (``bank-signoff-8`` and ``top-signoff-9``). ``make
+both levels, the release run ``release-1.0`` (commit c3f0479). ``make
 check-targets`` measures the correlation and reads the stage reports. Paths
 that end at or start from an SRAM rest on its typical-only timing view,
 derated by 10%, so their figures are estimates. The top's timing of the banks
@@ -27,20 +27,20 @@ Unit R in ohm/um and C in fF/um, as extracted, with the estimate's error:
 ===== ================= ================= ================= =================
 Layer Bank R            Bank C            Top R             Top C
 ===== ================= ================= ================= =================
-M2    29.9 (-0%)        0.163 (+2%)       29.8 (-0%)        0.193 (+1%)
-M3    31.3 (-0%)        0.162 (-1%)       31.5 (+0%)        0.141 (+0%)
-M4    17.8 (+0%)        0.167 (-2%)       17.9 (+0%)        0.214 (+0%)
-M5    18.8 (+0%)        0.188 (-0%)       18.4 (+0%)        0.123 (+1%)
-M6                                        11.4 (-0%)        0.233 (-1%)
-M7                                        10.5 (-1%)        0.068 (+32%)
+M2    29.8 (-0%)        0.161 (+3%)       29.8 (+0%)        0.194 (+1%)
+M3    31.3 (-0%)        0.163 (-2%)       31.5 (+0%)        0.141 (+1%)
+M4    17.8 (+0%)        0.165 (-1%)       17.9 (+0%)        0.215 (-0%)
+M5    18.8 (+0%)        0.188 (-0%)       18.4 (+0%)        0.129 (-4%)
+M6                                        11.4 (-0%)        0.230 (+0%)
+M7                                        10.5 (-2%)        0.076 (-11%)
 ===== ================= ================= ================= =================
 
 ================================ ==================== ====================
 Figure                           Bank                 Top
 ================================ ==================== ====================
-routed signal nets fitted        5,219                19,387
-median net-delay error           2.2% (2,582 nets)    2.6% (2,617 nets)
-run                              ``bank-signoff-8``   ``top-signoff-9``
+routed signal nets fitted        5,209                19,386
+median net-delay error           2.2% (2,573 nets)    2.5% (2,816 nets)
+run                              ``release-1.0``      ``release-1.0``
 ================================ ==================== ====================
 
 The bank's layers took the fit of run ``bank-signoff-3``'s extraction, where
@@ -50,7 +50,7 @@ nets to layers by resistance (run ``top-signoff-7``), the extraction of
 M5 and M7 fell to 0.124 and 0.089 fF/um, so that their estimates stood 39%
 and 18% high, and M4's 12% low (run ``top-signoff-8``). Every layer of the top was fitted again to that
 extraction for run ``top-signoff-9``. In that run eleven of the top's twelve
-figures are within 1%, and M7's capacitance fails at +32%. M7 carries 1.3%
+figures were within 1%, and M7's capacitance failed at +32%. M7 carries 1.3%
 of the top's routed signal wire (13,342 of 991,096 um, 4.6 um a net on
 average), and its value moved from 0.105 to 0.089 and 0.068 fF/um over runs
 ``top-signoff-1``, ``-8`` and ``-9``. Within one run the fit is firmer than
@@ -73,9 +73,13 @@ M7    0.0675                    0.0560 to 0.0775          12,467
 that the fit uses). The estimate's 0.0888 lies outside M7's interval, so
 its miss is a change of the routes between runs, not a draw of the nets. M7
 alone was fitted again to 0.0675 (commit c3f0479), with the other eleven
-values kept where they had converged, and the release run judges it. The
+values kept where they had converged. The release run reads M7's
+capacitance at 0.0760 fF/um (0.0654 to 0.0866 over resampled nets), so the
+refitted 0.0675 stands 11% low and the item stays open after this third
+fit; the other eleven figures are within 4% there. The
 bank's widest interval is M2's capacitance, 0.1576 to 0.1690 fF/um about
-0.1631 (run ``bank-signoff-8``). The median net-delay error, which weighs
+0.1631 (run ``bank-signoff-8``; 0.1556 to 0.1663 about 0.1611 in run
+``release-1.0``). The median net-delay error, which weighs
 each layer by its use, passes.
 
 Stage margins
@@ -86,11 +90,11 @@ Hold is repaired to 5 ps at the tree, to 12 ps at the bank's global route and
 ECO, and to 15 ps in the top's ECO. Extraction must come within 30 ps of the
 global route's setup figure. Each row is after the stage's repair unless it
 says otherwise. Hold TNS at SS was -11,604.3 ps at the bank and -86,980.0 ps
-at the top before the tree's repair and -20.4 ps at the top's global route
+at the top before the tree's repair and -51.4 ps at the top's global route
 with the taps set, and 0 at every other stage. Setup TNS at FF is 0 at every
 stage.
 
-Bank, run ``bank-signoff-8``:
+Bank, run ``release-1.0``:
 
 ================================== ======== ========== ========== ========== ========== ========== =========
 Stage                              Margin   SS setup   SS TNS     SS hold    FF setup   FF hold    FF TNS
@@ -101,18 +105,18 @@ tree, after repair                 20 / 5   +30.8 ps   0          +18.1 ps   +15
 global route, before repair                 -19.2 ps   -165.2 ps  +11.1 ps   +151.2 ps  -4.3 ps    -153.2 ps
 global route, first repair                  -7.6 ps    -7.6 ps    +26.7 ps   +151.2 ps  +11.8 ps   0
 global route, after repair         10 / 12  +12.9 ps   0          +26.7 ps   +151.2 ps  +11.8 ps   0
-routed and extracted                        -12.5 ps   -54.5 ps   +27.4 ps   +125.7 ps  +8.8 ps    0
-first ECO round, own view          5 / 12   +11.4 ps   0          +27.4 ps   +125.7 ps  +12.0 ps   0
-first ECO round, extracted                  -10.2 ps   -10.2 ps   +26.7 ps   +123.1 ps  +11.5 ps   0
-second ECO round, own view         5 / 12   +7.8 ps    0          +26.7 ps   +125.7 ps  +12.0 ps   0
-final, extracted                   0 / 5    +8.7 ps    0          +26.6 ps   +125.2 ps  +11.6 ps   0
+routed and extracted                        -13.6 ps   -67.0 ps   +27.5 ps   +125.7 ps  +9.1 ps    0
+first ECO round, own view          5 / 12   +10.2 ps   0          +27.5 ps   +125.7 ps  +12.0 ps   0
+first ECO round, extracted                  -6.5 ps    -6.5 ps    +23.8 ps   +125.4 ps  +11.4 ps   0
+second ECO round, own view         5 / 12   +9.3 ps    0          +23.8 ps   +125.8 ps  +12.0 ps   0
+final, extracted                   0 / 5    +8.4 ps    0          +28.1 ps   +126.4 ps  +11.2 ps   0
 ================================== ======== ========== ========== ========== ========== ========== =========
 
 The row "global route, first repair" is the stage's first repair on the
 route of its changes. Its second pass steps a delay cell down and meets the
 margin.
 
-Top, run ``top-signoff-9``:
+Top, run ``release-1.0``:
 
 ================================== ======== ========== ========== ========== ========== ========== =========
 Stage                              Margin   SS setup   SS TNS     SS hold    FF setup   FF hold    FF TNS
@@ -120,26 +124,30 @@ Stage                              Margin   SS setup   SS TNS     SS hold    FF 
 placed (ideal clocks)                       +63.2 ps   0
 tree, before repair                         +34.0 ps   0          -95.1 ps   +312.8 ps  -61.8 ps   -58,553 ps
 tree, after repair                 20 / 5   +34.6 ps   0          +21.5 ps   +312.8 ps  +5.0 ps    0
-first global route, taps stage              -6.7 ps    -12.5 ps   +8.7 ps    +312.7 ps  -1.2 ps    -1.2 ps
-global route, taps set                      -143.0 ps  -5,427 ps  -8.3 ps    +300.0 ps  -17.0 ps   -519.3 ps
-global route, after repair         10 / 5   +28.6 ps   0          +7.5 ps    +312.6 ps  -3.9 ps    -24.4 ps
-routing stage's global route                +28.5 ps   0          +8.3 ps    +311.7 ps  -3.4 ps    -29.6 ps
-routed and extracted, before ECO            -18.2 ps   -42.6 ps   +13.4 ps   +324.9 ps  -1.1 ps    -2.5 ps
-first ECO round, own view          25 / 15  +25.1 ps   0          +29.5 ps   +310.4 ps  +15.0 ps   0
-first ECO round, extracted                  +18.1 ps   0          +29.8 ps   +300.2 ps  +9.9 ps    0
-final, extracted                   0 / 0    +18.1 ps   0          +27.6 ps   +302.0 ps  +9.9 ps    0
+first global route, taps stage              -7.8 ps    -17.5 ps   +15.5 ps   +311.3 ps  +0.8 ps    0
+global route, taps set                      -147.5 ps  -6,346 ps  -13.5 ps   +288.2 ps  -26.3 ps   -1,177 ps
+global route, after repair         10 / 5   +15.2 ps   0          +18.2 ps   +310.2 ps  +1.1 ps    0
+routing stage's global route                +14.4 ps   0          +18.1 ps   +310.2 ps  +1.0 ps    0
+routed and extracted, before ECO            -2.5 ps    -2.5 ps    +6.8 ps    +318.8 ps  +0.2 ps    0
+first ECO round, own view          25 / 15  +28.0 ps   0          +28.9 ps   +309.9 ps  +15.0 ps   0
+first ECO round, extracted                  +22.1 ps   0          +27.6 ps   +303.3 ps  +10.3 ps   0
+final, extracted                   0 / 0    +24.2 ps   0          +27.6 ps   +307.5 ps  +10.3 ps   0
 ================================== ======== ========== ========== ========== ========== ========== =========
 
-The margin column gives setup and hold. Extracted setup came within 4.2 ps
-of global route's at the bank (run ``bank-signoff-8``) and within 10.5 ps at
-the top (run ``top-signoff-9``), against 30. Every stage of both levels
-meets its margin. The top's hold after global route's repair is taken again
-by the ECO, since the full route after the repair moves the taps, and the
-second and third ECO rounds found nothing to repair and kept the database.
+The margin column gives setup and hold. Extracted setup came within 4.5 ps
+of global route's at the bank and within 9.0 ps at the top (run
+``release-1.0``), against 30. Every stage of both levels meets its setup
+margin. The top's hold at FF after global route's repair (+1.1 ps against
+its 5) is taken again by the ECO, since the full route after the repair
+moves the taps, and the second and third ECO rounds found nothing to repair
+and kept the database. The final stage extracts once more after fill, and
+reads 2.1 ps more setup than the round's extraction; sign-off reads +23.5
+ps.
 
 The ECO's own view rests on the extraction for every net that it leaves
 alone and on the placement estimate for every net that it changes, and each
 round routes every net again. At the bank the rounds' extractions came
-within 21.6 and 0.9 ps of their own views (run ``bank-signoff-8``). At the top the first round's extraction
-came within 7.0 ps of its own view (run ``top-signoff-9``), against 31.2 ps
-in run ``top-signoff-8``.
+within 16.7 and 0.9 ps of their own views (run ``release-1.0``; 21.6 and
+0.9 ps in run ``bank-signoff-8``). At the top the first round's extraction
+came within 5.9 ps of its own view (run ``release-1.0``; 7.0 ps in run
+``top-signoff-9`` and 31.2 ps in run ``top-signoff-8``).

@@ -483,12 +483,13 @@ Balanced to the taps alone, the top's registers sat after the banks' on
 average, and the write data into ``u_bank7`` missed setup by 26.0 ps while the
 returns out of the banks kept 74 ps (run ``top-signoff-4``).
 
-As built in run ``top-signoff-9``, the top's 5,680 registers are clocked
-676.8 to 730.2 ps after the ``kv_clk`` port at SS, and every port register
-is within 30.1 ps of the port registers' mean (707.9 ps), the latest at
-``u_write_if.storage[315]``. The eight taps' means lie within 15.3 ps of
-that mean, tap 5 the latest. The banks' ``clk`` pins are reached at 470.8
-to 481.5 ps, ahead by the bank's own insertion (237.8 ps at SS in its view).
+As built in the release run ``release-1.0``, the top's 5,680 registers are
+clocked 687.0 to 740.0 ps after the ``kv_clk`` port at SS, and every port
+register is within 28.4 ps of the port registers' mean (715.0 ps), the
+latest at ``u_write_if.storage[315]``. The eight taps' means lie within
+10.2 ps of that mean, tap 3 the earliest and tap 1 the latest. The banks'
+``clk`` pins are reached at 465.1 to 484.9 ps, ahead by the bank's own
+insertion (240.8 ps at SS in its view; 237.8 ps in run ``top-signoff-9``).
 
 Floorplan
 ---------

@@ -464,21 +464,15 @@ def check_net_delay(level, block, db, sdc, spef, args, report):
                 f"{len(extracted) - len(common)} nets not on both")
 
 
-def check_layer_rc(level, block, db, spef, settings, args, report):
-    routed_inputs(block, db, spef)
-
-    # unit R and C of each layer, fitted over the routed nets
-    # Every layer with wires takes part in the fit, M1 pin access too, but only
-    # the level's signal layers are held to the estimates.
-    layers = signal_layers(settings)
+def fit_rows(block, spef):
+    """The layers with wires, and one row of per-layer length (um) and via
+    count for each routed signal net of at least 5 um found in the SPEF, with
+    its total capacitance and resistance."""
     lengths = layer_lengths(block, [layer.getName() for layer in block.getTech().getLayers()
                                     if layer.getType() == "ROUTING"])
     parasitics = spef_nets(spef)
     fitted = [name for name in next(iter(lengths.values()))[0]
               if sum(per_layer[name] for per_layer, _ in lengths.values()) > 0]
-    missing = [layer for layer in layers if layer not in fitted]
-    if missing:
-        raise RuntimeError(f"no wires on {', '.join(missing)}")
     rows, caps, resistances = [], [], []
     for name, (per_layer, vias) in lengths.items():
         if name not in parasitics or sum(per_layer.values()) < 5.0:
@@ -488,6 +482,20 @@ def check_layer_rc(level, block, db, spef, settings, args, report):
         resistances.append(parasitics[name][1])
     if len(rows) < 10 * len(fitted):
         raise RuntimeError(f"{len(rows)} routed nets matched in {spef}")
+    return fitted, rows, caps, resistances
+
+
+def check_layer_rc(level, block, db, spef, settings, args, report):
+    routed_inputs(block, db, spef)
+
+    # unit R and C of each layer, fitted over the routed nets
+    # Every layer with wires takes part in the fit, M1 pin access too, but only
+    # the level's signal layers are held to the estimates.
+    layers = signal_layers(settings)
+    fitted, rows, caps, resistances = fit_rows(block, spef)
+    missing = [layer for layer in layers if layer not in fitted]
+    if missing:
+        raise RuntimeError(f"no wires on {', '.join(missing)}")
     unit_c = dict(zip(fitted, least_squares([row[:-1] for row in rows], caps)))
     unit_r = dict(zip(fitted, least_squares(rows, resistances)[:-1]))
     estimate = estimate_values(level_rc(level))

@@ -32,21 +32,8 @@ def main():
     db = odb.dbDatabase.create()
     odb.read_db(db, args.db)
     block = db.getChip().getBlock()
-    lengths = check_targets.layer_lengths(block, [layer.getName() for layer in block.getTech().getLayers()
-                                                   if layer.getType() == "ROUTING"])
-    parasitics = check_targets.spef_nets(args.spef)
-    fitted = [name for name in next(iter(lengths.values()))[0]
-              if sum(per_layer[name] for per_layer, _ in lengths.values()) > 0]
     # the same rows as check_targets.check_layer_rc
-    rows, caps, resistances = [], [], []
-    for name, (per_layer, vias) in lengths.items():
-        if name not in parasitics or sum(per_layer.values()) < 5.0:
-            continue
-        rows.append([per_layer[layer] for layer in fitted] + [vias])
-        caps.append(parasitics[name][0])
-        resistances.append(parasitics[name][1])
-    if len(rows) < 10 * len(fitted):
-        raise RuntimeError(f"{len(rows)} routed nets matched in {args.spef}")
+    fitted, rows, caps, resistances = check_targets.fit_rows(block, args.spef)
     wires = numpy.array(rows)
     values = {"C": (wires[:, :-1], numpy.array(caps)), "R": (wires, numpy.array(resistances))}
     random = numpy.random.default_rng(args.seed)

@@ -6,7 +6,8 @@ and R14 to R16 come from a second such review after RTL freeze, each with an RTL
 or interface change behind it. Each finding gives a case that fails without its
 fix, the severity, the fix now in the plan and interface documents, and the test
 or run that shows it. In the last column workload, latency, fence, table, ecc,
-credits, enable, reset, credit_reset, enable_stuck and reset_edge are runs of
+credits, enable, reset, credit_reset, enable_stuck, credit_init_stuck and
+reset_edge are runs of
 the top-level testbench.
 
 .. list-table::
@@ -53,9 +54,14 @@ the top-level testbench.
      - high
      - Reset sets the counters and ``credit_init`` to 0, a ``credit_init``
        write waits until every credit is home, a counter never exceeds
-       ``credit_init``, and dropping a core takes effect at the next line.
+       ``credit_init``, and a ``core_enable`` write drops its cores from the
+       edge after it is accepted, ahead of any packet that waits at the head
+       of the link.
      - credits (rewrite with a slow core), enable (stuck core dropped in
-       mid-gather), reset (mid-gather with full cores), message model
+       mid-gather), credit_init_stuck (a ``credit_init`` rewrite waits for a
+       stuck core that still holds lines, and the ``core_enable`` write
+       behind it drops the core), reset (mid-gather with full cores), message
+       model
    * - R5
      - ``kv_rst_n`` falls between edges while ``desc_ready`` is a registered 1,
        so the sequencer counts a beat as sent at the edge at which the input
@@ -158,11 +164,13 @@ the top-level testbench.
        gather waits at the head of the link, and the ``core_enable`` write
        that would drop core 5 waits behind it, so only a reset frees the link.
      - high
-     - The interface document states that kvms holds two gathers, and the
-       sequencer keeps at most two outstanding and sends writes that wait for
-       no gather in flight only when none is outstanding.
-     - enable_stuck (the write behind one and two gathers takes effect, and
-       with more it is trapped, as the rule says)
+     - A ``core_enable`` write drops its cores once it is accepted, ahead of
+       the waiting gather. The interface document states that kvms holds two
+       gathers, and the sequencer keeps at most two outstanding, so that the
+       link has room for the write.
+     - enable_stuck (the write behind one and two gathers takes effect; with
+       more, it takes effect while the link still accepts it, and is not
+       accepted once the link is full)
    * - R16
      - ``kv_rst_n`` falls shortly before an edge. Through the synchronizer's
        asynchronous output it reaches the registers' reset logic and the

@@ -10,7 +10,8 @@ The implementation is described in the plan.
 
 All ports are synchronous to ``kv_clk`` unless stated otherwise. A transfer on a
 valid/ready link happens at a rising edge of ``kv_clk`` at which both ``valid``
-and ``ready`` are high. Bit 0 is the least significant bit of every field.
+and ``ready`` are high. A sender may lower ``valid`` before its beat has been
+taken. Bit 0 is the least significant bit of every field.
 
 Ports
 -----
@@ -160,33 +161,41 @@ first block upwards, modulo 128.
 accepted ahead of it has been written, and a page-table write is not written
 until every page-table read (walk) of the gathers accepted ahead of it has been
 done. A gather therefore always reads the table as the link order says, in both
-directions. Register writes take effect in link order. A packet that waits at
+directions. kvms acts on a packet in the cycle after the edge that accepts
+it, so a register write accepted at edge 0 on an idle link takes effect at edge
+1. Register writes take effect in link order, except that a ``core_enable``
+write drops cores once it is accepted (see Registers). A packet that waits at
 the head of the link (a fence, or a ``credit_init`` or ``core_enable`` write
 waiting for its condition) holds back the packets behind it. A fence also drops
 ``desc_ready`` from the cycle after it is accepted until it passes. A waiting
-register write does not, so up to four more beats can be accepted into the
+register write does not, so up to three more beats can be accepted into the
 link's queue behind it, to be acted on once it has taken effect.
 
 **Fence.** A fence with count ``n`` holds the link, ``desc_ready`` low, until
 ``n`` complete write packets are at hand that no earlier fence has counted.
 Every packet completed since reset is counted by exactly one fence, in the order
 of completion, whether it completed before or after the fence was accepted, so
-packets that complete beyond ``n`` count towards the next fence (up to 65,535
-of them). A write packet is complete when all its beats have been accepted and
+packets that complete beyond ``n`` count towards the next fence. The
+sequencer must not let more than 65,535 complete packets go uncounted by a
+fence. A write packet is complete when all its beats have been accepted and
 the write of its last line has been granted to its bank. Packets complete in the
 order in which their headers were accepted. A fence with
-``n`` = 0 passes at once. An abandoned packet (see Write port) never completes
+``n`` = 0 passes at once. A fence whose packets are complete when it reaches
+an idle link keeps ``desc_ready`` low at the two edges after the one that
+accepts it. An abandoned packet (see Write port) never completes
 and is not counted, so a sequencer that abandons a packet must lower the count
 of its next fence. The fence is the only ordering between the two ports: a gather
 accepted after a fence reads the lines of the fenced packets as written, while
 without a fence a gather may read a line before or after a write to it on the
 write port (each line is read whole, either old or new). The sequencer must not
-rewrite a frame before every gather that reads it has delivered its last line.
+rewrite a frame from the edge at which a gather that reads it is accepted until
+that gather has delivered its last line.
 
 Registers
 ---------
 
-Written by register-write packets. There is no read path.
+Written by register-write packets. There is no read path. A register takes
+the low bits of the data field, and the rest are ignored.
 
 ======= ================ ===== ======= =========================================================
 Address Name             Width Reset   Meaning
@@ -214,21 +223,31 @@ they hold. The credits that the cores return for those lines meet a
 ``credit_init`` of 0, so they are dropped and set ``kv_error``, which the
 sequencer clears afterwards.
 
-**core_enable.** A write that only clears bits takes effect as it reaches the
-head of the link, from the next line sent on, so a core that has stopped returning credits can be dropped in the middle
-of a gather. A write that sets a bit that was clear waits at the head of the
-link until no gather is in flight, then takes effect whole and loads the
-counter of each newly enabled core with ``credit_init``. Because the counter
-is loaded full, the sequencer must enable a core again only when it holds no
-line and has no credit on its way back.
+**core_enable.** A write that, as it is accepted, sets no bit that is clear
+in ``core_enable`` drops each core whose bit is 0 in it at the edge after the
+one that accepts it, whatever packets accepted ahead of it still wait in the
+link, and the core stays dropped until a write accepted later sets its bit.
+From the next line sent on, no line waits for a dropped core's credit or takes
+one from it, and no ``credit_init`` write waits for its counter. So a core that
+has stopped returning credits can be dropped in the middle of a gather, and
+while a gather, a ``credit_init`` write or a ``core_enable`` write waits at the
+head of the link for its credits. A write that sets a bit that was clear waits
+at the head of the link until no gather is in flight, then takes effect whole
+and loads the counter of each newly enabled core with ``credit_init``. Because
+the counter is loaded full, the sequencer must enable a core again only when it
+holds no line and has no credit on its way back.
 
 kvms holds two gathers, the one being sent and the next. A third waits at the
-head of the link, and a ``core_enable`` write behind it waits for it, while the
-gather waits for the stuck core. So that a core can always be dropped, the
-sequencer keeps at most two gathers outstanding (accepted and not finished), and
-sends a ``credit_init`` write, or a ``core_enable`` write that sets a bit, only
-when no gather is outstanding, since such a write also holds the link until the
-gathers are done.
+head of the link until the oldest gather's last V page has been opened, up to
+64 lines before the oldest gather's last line. A write that drops a core acts
+only once it has been accepted, and the link accepts it behind a waiting packet
+only while it has room (three beats, none behind a fence). So that a core can
+always be dropped, the sequencer keeps at most two gathers outstanding
+(accepted and not finished), sends a ``credit_init`` write, or a
+``core_enable`` write that sets a bit, only when no gather is outstanding,
+sends at most two packets behind a ``credit_init`` write that may still wait
+for credits, and counts in a fence no write packet that has to wait for an
+outstanding gather.
 
 A gather is in flight from its acceptance until its last line has left the
 core ports.
@@ -278,8 +297,9 @@ each, in their places, and ``kv_error`` is set.
 With no contention on the banks and credits available, the first line of a
 gather reaches the core ports in the 15th cycle after the cycle in which its
 descriptor is accepted (the specification's limit is 16). For example, a
-descriptor accepted at edge 0 gives ``coreN_valid`` high from edge 15, the
-15th rising edge after it. A line is sent when
+descriptor accepted at edge 0 gives ``coreN_valid`` high at edge 15 (edge 13
+when the first block's entry is bad): the port registers drive it from edge
+14, and the limit is edge 16. A line is sent when
 every enabled core has a credit, and it takes one credit from each. On the
 sustained interleaved-page workload (see the plan) kvms sends a line on at least
 95% of cycles.
@@ -368,7 +388,8 @@ Errors
 
 If an error and a write to ``error_clear`` meet in one cycle, the flag stays
 set. A bad page-table entry sets the flag when its walk result returns, before
-its zero lines are sent, and a credit that arrives in the cycle in which a
+its zero lines are sent, an uncorrectable word sets it one cycle before its
+line is at the core ports, and a credit that arrives in the cycle in which a
 ``credit_init`` write takes effect is counted against the old value.
 
 A single-bit error in a stored word or entry is corrected on the way out and

@@ -106,6 +106,7 @@ module kvms
   logic                    credits_home;
   logic                    credits_unset;
   logic [NUM_CORES-1:0]    core_enable;
+  logic [NUM_CORES-1:0]    drop_next;
   logic                    line_flip_write;
   logic [FLIP_BITS:0]      line_flip;
 
@@ -205,6 +206,7 @@ module kvms
     .credits_home    (credits_home),
     .credits_unset   (credits_unset),
     .core_enable     (core_enable),
+    .drop_next       (drop_next),
     .line_flip_write (line_flip_write),
     .line_flip       (line_flip),
     .packet_done     (packet_done),
@@ -335,6 +337,7 @@ module kvms
     .credits_home  (credits_home),
     .credits_unset (credits_unset),
     .core_enable   (core_enable),
+    .drop_next     (drop_next),
     .core_credit   (core_credit),
     .credits_ok    (credits_ok),
     .line_sent     (line_sent),

@@ -3,7 +3,9 @@
 // queue at the centre that is bypassed when it is empty. The ready flag at the
 // pin runs on credits that the centre returns as packets leave, so both ends of
 // the long crossing are registers. A packet leaves the head only when its order
-// rule allows it, and a fence also drops the ready flag until it passes.
+// rule allows it, and a fence also drops the ready flag until it passes. A
+// core_enable write that sets no enabled bit drops its cleared cores from the
+// edge after it enters the link, ahead of whatever waits at the head.
 module kvms_desc_if
   import kvms_pkg::*;
 (
@@ -41,6 +43,7 @@ module kvms_desc_if
   input  logic                  credits_home,
   input  logic                  credits_unset,
   input  logic [7:0]            core_enable,
+  output logic [7:0]            drop_next,
   output logic                  line_flip_write,
   output logic [FLIP_BITS:0]    line_flip,
 
@@ -74,6 +77,8 @@ module kvms_desc_if
   logic                   queue_empty;
   logic                   queue_push;
   logic                   queue_pop;
+  logic [7:0]             input_drops;
+  logic [7:0]             queue_drops [QUEUE_DEPTH];
 
   logic                   head_valid;
   logic [PACKET_BITS-1:0] head;
@@ -159,6 +164,31 @@ module kvms_desc_if
   always_ff @(posedge clk) begin
     if (queue_push) begin
       queue[queue_write] <= input_packet;
+    end
+  end
+
+  // Cores that a core_enable write in the link drops before it reaches the
+  // head: the zero bits of a write that sets no bit clear in core_enable as
+  // it enters. A queue entry counts while it holds a packet, up to the edge
+  // at which the packet leaves the head and the register write makes the drop
+  // lasting. The mask is written to the free entry at the write pointer
+  // whenever the input register holds a packet, and counts only once the
+  // packet has been pushed there.
+  assign input_drops = (input_valid && input_packet[43:40] == KIND_REGISTER && input_packet[7:0] == REG_CORE_ENABLE
+                        && (input_packet[15:8] & ~core_enable) == '0) ? ~input_packet[15:8] : '0;
+
+  always_ff @(posedge clk) begin
+    if (input_valid) begin
+      queue_drops[queue_write] <= input_drops;
+    end
+  end
+
+  always_comb begin
+    drop_next = input_drops;
+    for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
+      if (3'(2'(entry) - queue_read) < queue_count) begin
+        drop_next = drop_next | queue_drops[entry];
+      end
     end
   end
 

@@ -1,6 +1,7 @@
 // Multicast stage. Each core has a credit counter that a line sent takes one
 // from and a returned credit adds one to, never above credit_init. A line may
-// be sent only while every enabled core has a credit. The sent line goes from
+// be sent only while every active core has a credit: an enabled core that no
+// core_enable write in the link drops. The sent line goes from
 // the return register to a west and an east distribution register and from
 // there to the eight port register groups at the pins.
 module kvms_multicast
@@ -15,6 +16,7 @@ module kvms_multicast
   output logic                                  credits_home,
   output logic                                  credits_unset,
   output logic [NUM_CORES-1:0]                  core_enable,
+  input  logic [NUM_CORES-1:0]                  drop_next,
 
   input  logic [NUM_CORES-1:0]                  core_credit,
   output logic                                  credits_ok,
@@ -43,6 +45,7 @@ module kvms_multicast
   logic [NUM_CORES-1:0]         has_credit;
   logic [NUM_CORES-1:0]         excess;
   logic [NUM_CORES-1:0]         home;
+  logic [NUM_CORES-1:0]         active;
 
   logic [1:0]                   distribution_valid;
   logic [1:0]                   distribution_kv;
@@ -64,6 +67,16 @@ module kvms_multicast
     end
   end
 
+  // Enabled and not dropped by a write still in the link. A newly enabled
+  // core's counter is loaded by the register write alone.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      active <= '1;
+    end else begin
+      active <= (enable_write ? register_data : core_enable) & ~drop_next;
+    end
+  end
+
   // returned credits, registered at the pin and once more here
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -80,9 +93,9 @@ module kvms_multicast
     logic [5:0] after_send;
     logic [5:0] next_count;
 
-    assign after_send = credit_count[n] - 6'(line_sent && core_enable[n]);
+    assign after_send = credit_count[n] - 6'(line_sent && active[n]);
     assign excess[n] = credit_return[n] && after_send == credit_init;
-    assign home[n] = !core_enable[n] || credit_count[n] == credit_init;
+    assign home[n] = !active[n] || credit_count[n] == credit_init;
 
     always_comb begin
       next_count = after_send + 6'(credit_return[n] && !excess[n]);
@@ -105,10 +118,10 @@ module kvms_multicast
     end
   end
 
-  assign credits_ok = &(has_credit | ~core_enable);
+  assign credits_ok = &(has_credit | ~active);
   assign credits_unset = credit_init == '0;
 
-  // Every credit is home when every enabled counter is full and no returned
+  // Every credit is home when every active counter is full and no returned
   // credit is still in the two registers, or arriving at the pins.
   always_ff @(posedge clk) begin
     if (!rst_n) begin

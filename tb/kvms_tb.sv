@@ -2054,6 +2054,48 @@ module kvms_tb;
     bench.gather(6, 0, 1, 2);
   endtask
 
+  // A credit_init rewrite waits at the head for a core that holds lines and has stopped returning credits. The
+  // core_enable write behind it must still drop that core, so that the rewrite and the gather behind it complete
+  // with the other seven cores.
+  task automatic run_credit_init_stuck();
+    int unsigned base;
+    int unsigned taken;
+    bit done;
+    start_run(8);
+    bench.set_credits(4, 0);
+    bench.map(0, 0, bench.entry_of(1, 2, 0, 2, 1));
+    bench.fill_marked(2, 0);
+    bench.fill_marked(2, 1);
+    bench.fence_all();
+    wait_quiet();
+
+    base = bench.gather_serial + 1;
+    bench.gather(0, 0, 1, 1);
+    wait_gather_line(base, 64);
+    bench.core_stuck[5] = 1'b1;
+    if (bench.held[5] == 0)
+      bench.fail("core 5 holds no line when it stops returning credits");
+
+    // no gather outstanding: the rewrite is accepted and waits for core 5's credits
+    taken = bench.desc_taken;
+    bench.register_write(CREDIT_INIT, 8);
+    wait_accepted(taken + 1, 50, done);
+    if (!done)
+      bench.fail("credit_init write not accepted with no gather outstanding");
+    clock(50);
+    bench.register_write(CORE_ENABLE, 8'hDF);
+    bench.gather(0, 1, 1, 1);
+    wait_accepted(taken + 3, 50, done);
+    if (!done)
+      bench.fail("core_enable write and gather not accepted behind the waiting credit_init write");
+    wait_delivered(3000, "gather behind a credit_init write that waits for stuck core 5", done);
+    if (!done)
+      $finish;
+    else
+      $display("credit_init write behind stuck core 5: gather %0d delivered, first line at cycle %0d", base + 1,
+               bench.first_line_cycle[base + 1]);
+  endtask
+
   // a dropped core drains and comes back, then comes back before it drains
   task automatic run_reenable();
     int unsigned base;
@@ -2202,6 +2244,7 @@ module kvms_tb;
       "credit_reset": run_credit_reset();
       "same_bank": run_same_bank();
       "enable_stuck": run_enable_stuck();
+      "credit_init_stuck": run_credit_init_stuck();
       "reenable": run_reenable();
       "reset_edge": run_reset_edge();
       default: bench.fail({"no run named ", name});

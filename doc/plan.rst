@@ -934,11 +934,16 @@ RTL freeze and outline
 The RTL was frozen at commit 116d285. The runs after it (bank route and
 sign-off, top clock tree and route) called for no RTL change. An RTL change
 since needs a reason from a report, a review finding or a failing test, and is
-recorded with it. There has been one, at commit ebc1aae, for R14 and R16 of the
-design review, each shown by a failing testbench run (credit_reset hangs, and a
-fall of ``kv_rst_n`` reached the registers and readies asynchronously). It
-touches only top-level units (``kvms_reset_sync``, ``kvms_desc_if``,
-``kvms_multicast``), so the bank's layout stands.
+recorded with it. There have been two, each touching only top-level units, so
+the bank's layout stands:
+
+- commit ebc1aae, for R14 and R16 of the design review, each shown by a
+  failing testbench run (credit_reset hangs, and a fall of ``kv_rst_n``
+  reached the registers and readies asynchronously), in ``kvms_reset_sync``,
+  ``kvms_desc_if`` and ``kvms_multicast``;
+- commit 7283226, for R4: a ``credit_init`` write waiting for a stuck core
+  that holds lines kept the ``core_enable`` write behind it from dropping the
+  core (credit_init_stuck hangs), in ``kvms_desc_if`` and ``kvms_multicast``.
 
 The outline that 54% bank utilization gives, fixed with the freeze:
 

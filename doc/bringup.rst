@@ -190,8 +190,9 @@ top-signoff-8       layer RC of the top M5 C +39%, M7 C +18%,  M2 to M7 fitted a
                     M4 C -12%, fitted before the global routes extraction                                   (``top-signoff-9``), open
                     assigned layers by resistance
 top-signoff-9       layer RC of the top M7 C +32% on 1.3% of   M7 alone fitted again to this run            M7 C -11% (``release-1.0``),
-                    the signal wire, the other eleven within   (0.0675 fF/um), the others kept              open after three fits
-                    1%
+                    the signal wire, the other eleven within   (0.0675 fF/um), the others kept              M5 C +16% and M7 C -12%
+                    1%                                                                                      (``release-1.1``), open after
+                                                                                                            three fits
 =================== ========================================== ============================================ ==============================
 
 Two lessons stand out. Every global route moved the top's clock spine and
@@ -223,7 +224,9 @@ routed extraction then read -12.5 ps against -13.6 ps, and +8.7 ps against
 +8.8 ps at sign-off (``bank-signoff-8``), at the same eight threads. The
 release run drew the bank once more: the same to its global route, then a
 detailed route with 16 more vias, -13.6 ps at the routed extraction again
-and +8.8 ps at sign-off (``release-1.0``). Since run ``top-signoff-8`` the
+and +8.8 ps at sign-off (``release-1.0``). In run ``release-1.1`` the bank
+repeated run ``release-1.0`` to the figure, its detailed route included.
+Since run ``top-signoff-8`` the
 top's router runs at 14 threads, and no top has yet been built twice from
 the same inputs at that count.
 

@@ -5,7 +5,7 @@ Each level is timed before routing on estimates and after routing on its own
 extraction, and the flow repairs at every stage with a margin for what the
 next one adds. The tables below give how far the estimates stood from the
 extraction, and what each stage left against its margin, in the final runs of
-both levels, the release run ``release-1.0`` (commit c3f0479). ``make
+both levels, the release run ``release-1.1`` (commit ecba6a0). ``make
 check-targets`` measures the correlation and reads the stage reports. Paths
 that end at or start from an SRAM rest on its typical-only timing view,
 derated by 10%, so their figures are estimates. The top's timing of the banks
@@ -27,20 +27,20 @@ Unit R in ohm/um and C in fF/um, as extracted, with the estimate's error:
 ===== ================= ================= ================= =================
 Layer Bank R            Bank C            Top R             Top C
 ===== ================= ================= ================= =================
-M2    29.8 (-0%)        0.161 (+3%)       29.8 (+0%)        0.194 (+1%)
-M3    31.3 (-0%)        0.163 (-2%)       31.5 (+0%)        0.141 (+1%)
-M4    17.8 (+0%)        0.165 (-1%)       17.9 (+0%)        0.215 (-0%)
-M5    18.8 (+0%)        0.188 (-0%)       18.4 (+0%)        0.129 (-4%)
-M6                                        11.4 (-0%)        0.230 (+0%)
-M7                                        10.5 (-2%)        0.076 (-11%)
+M2    29.8 (-0%)        0.161 (+3%)       29.8 (+0%)        0.193 (+1%)
+M3    31.3 (-0%)        0.163 (-2%)       31.6 (-0%)        0.139 (+2%)
+M4    17.8 (+0%)        0.165 (-1%)       17.9 (+0%)        0.213 (+0%)
+M5    18.8 (+0%)        0.188 (-0%)       18.5 (-0%)        0.107 (+16%)
+M6                                        11.4 (-0%)        0.232 (-1%)
+M7                                        10.1 (+3%)        0.077 (-12%)
 ===== ================= ================= ================= =================
 
 ================================ ==================== ====================
 Figure                           Bank                 Top
 ================================ ==================== ====================
-routed signal nets fitted        5,209                19,386
-median net-delay error           2.2% (2,573 nets)    2.5% (2,816 nets)
-run                              ``release-1.0``      ``release-1.0``
+routed signal nets fitted        5,209                18,896
+median net-delay error           2.2% (2,573 nets)    2.0% (2,819 nets)
+run                              ``release-1.1``      ``release-1.1``
 ================================ ==================== ====================
 
 The bank's layers took the fit of run ``bank-signoff-3``'s extraction, where
@@ -73,13 +73,16 @@ M7    0.0675                    0.0560 to 0.0775          12,467
 that the fit uses). The estimate's 0.0888 lies outside M7's interval, so
 its miss is a change of the routes between runs, not a draw of the nets. M7
 alone was fitted again to 0.0675 (commit c3f0479), with the other eleven
-values kept where they had converged. The release run reads M7's
-capacitance at 0.0760 fF/um (0.0654 to 0.0866 over resampled nets), so the
-refitted 0.0675 stands 11% low and the item stays open after this third
-fit; the other eleven figures are within 4% there. The
+values kept where they had converged. Run ``release-1.0`` read M7's
+capacitance at 0.0760 fF/um (0.0654 to 0.0866 over resampled nets), 11%
+above the refitted 0.0675, and run ``release-1.1`` at 0.0769 (0.0655 to
+0.0867), 12% above it. In run ``release-1.1`` M5's capacitance also moved,
+from 0.129 to 0.107 fF/um (0.1011 to 0.1132) on about the same wire
+(52,212 um), so its estimate of 0.124 stands 16% high; the other ten
+figures are within 3%. The item stays open after the third fit. The
 bank's widest interval is M2's capacitance, 0.1576 to 0.1690 fF/um about
-0.1631 (run ``bank-signoff-8``; 0.1556 to 0.1663 about 0.1611 in run
-``release-1.0``). The median net-delay error, which weighs
+0.1631 (run ``bank-signoff-8``; 0.1556 to 0.1663 about 0.1611 in runs
+``release-1.0`` and ``release-1.1``). The median net-delay error, which weighs
 each layer by its use, passes.
 
 Stage margins
@@ -94,7 +97,7 @@ at the top before the tree's repair and -51.4 ps at the top's global route
 with the taps set, and 0 at every other stage. Setup TNS at FF is 0 at every
 stage.
 
-Bank, run ``release-1.0``:
+Bank, run ``release-1.1`` (the same figures as run ``release-1.0``):
 
 ================================== ======== ========== ========== ========== ========== ========== =========
 Stage                              Margin   SS setup   SS TNS     SS hold    FF setup   FF hold    FF TNS
@@ -116,38 +119,41 @@ The row "global route, first repair" is the stage's first repair on the
 route of its changes. Its second pass steps a delay cell down and meets the
 margin.
 
-Top, run ``release-1.0``:
+Top, run ``release-1.1``:
 
 ================================== ======== ========== ========== ========== ========== ========== =========
 Stage                              Margin   SS setup   SS TNS     SS hold    FF setup   FF hold    FF TNS
 ================================== ======== ========== ========== ========== ========== ========== =========
-placed (ideal clocks)                       +63.2 ps   0
-tree, before repair                         +34.0 ps   0          -95.1 ps   +312.8 ps  -61.8 ps   -58,553 ps
-tree, after repair                 20 / 5   +34.6 ps   0          +21.5 ps   +312.8 ps  +5.0 ps    0
-first global route, taps stage              -7.8 ps    -17.5 ps   +15.5 ps   +311.3 ps  +0.8 ps    0
-global route, taps set                      -147.5 ps  -6,346 ps  -13.5 ps   +288.2 ps  -26.3 ps   -1,177 ps
-global route, after repair         10 / 5   +15.2 ps   0          +18.2 ps   +310.2 ps  +1.1 ps    0
-routing stage's global route                +14.4 ps   0          +18.1 ps   +310.2 ps  +1.0 ps    0
-routed and extracted, before ECO            -2.5 ps    -2.5 ps    +6.8 ps    +318.8 ps  +0.2 ps    0
-first ECO round, own view          25 / 15  +28.0 ps   0          +28.9 ps   +309.9 ps  +15.0 ps   0
-first ECO round, extracted                  +22.1 ps   0          +27.6 ps   +303.3 ps  +10.3 ps   0
-final, extracted                   0 / 0    +24.2 ps   0          +27.6 ps   +307.5 ps  +10.3 ps   0
+placed (ideal clocks)                       +71.6 ps   0
+tree, before repair                         +37.7 ps   0          -96.8 ps   +293.0 ps  -62.4 ps   -58,378 ps
+tree, after repair                 20 / 5   +28.1 ps   0          +17.2 ps   +258.2 ps  +5.0 ps    0
+first global route, taps stage              +0.4 ps    0          +2.8 ps    +284.7 ps  -1.1 ps    -1.8 ps
+global route, taps set                      -168.6 ps  -4,707 ps  -45.7 ps   +295.4 ps  -28.1 ps   -1,990 ps
+global route, after repair         10 / 5   +10.5 ps   0          -14.9 ps   +272.9 ps  -17.6 ps   -226.3 ps
+routing stage's global route                +25.0 ps   0          -15.5 ps   +276.1 ps  -17.9 ps   -237.4 ps
+routed and extracted, before ECO            -25.2 ps   -26.7 ps   -22.1 ps   +299.3 ps  -23.6 ps   -524.8 ps
+first ECO round, own view          25 / 15  +27.1 ps   0          +36.5 ps   +285.7 ps  +15.0 ps   0
+first ECO round, extracted                  -30.9 ps   -54.7 ps   +25.9 ps   +274.9 ps  +9.5 ps    0
+second ECO round, own view         25 / 15  +26.9 ps   0          +32.9 ps   +274.9 ps  +15.0 ps   0
+second ECO round, extracted                 +10.2 ps   0          +33.0 ps   +276.5 ps  +12.9 ps   0
+final, extracted                   0 / 0    +10.2 ps   0          +33.0 ps   +285.5 ps  +12.9 ps   0
 ================================== ======== ========== ========== ========== ========== ========== =========
 
 The margin column gives setup and hold. Extracted setup came within 4.5 ps
-of global route's at the bank and within 9.0 ps at the top (run
-``release-1.0``), against 30. Every stage of both levels meets its setup
-margin. The top's hold at FF after global route's repair (+1.1 ps against
-its 5) is taken again by the ECO, since the full route after the repair
-moves the taps, and the second and third ECO rounds found nothing to repair
-and kept the database. The final stage extracts once more after fill, and
-reads 2.1 ps more setup than the round's extraction; sign-off reads +23.5
-ps.
+of global route's at the bank and within 0.3 ps at the top (run
+``release-1.1``), against 30. Every stage of both levels meets its setup
+margin. The top's hold after global route's repair (-14.9 ps at SS and
+-17.6 ps at FF, against 5) is taken again by the ECO, since the full route
+after the repair moves the taps. The first round's new route missed setup
+by 30.9 ps, the second round repaired it, and the third found timing and
+every limit met and kept the database. The final stage reads the second
+round's figures; sign-off reads +10.2 ps.
 
 The ECO's own view rests on the extraction for every net that it leaves
 alone and on the placement estimate for every net that it changes, and each
 round routes every net again. At the bank the rounds' extractions came
-within 16.7 and 0.9 ps of their own views (run ``release-1.0``; 21.6 and
+within 16.7 and 0.9 ps of their own views (runs ``release-1.0`` and ``release-1.1``; 21.6 and
 0.9 ps in run ``bank-signoff-8``). At the top the first round's extraction
-came within 5.9 ps of its own view (run ``release-1.0``; 7.0 ps in run
+came within 58.0 ps of its own view and the second round's within 16.7 ps
+(run ``release-1.1``; 5.9 ps in run ``release-1.0``, 7.0 ps in run
 ``top-signoff-9`` and 31.2 ps in run ``top-signoff-8``).

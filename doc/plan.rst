@@ -481,13 +481,14 @@ Balanced to the taps alone, the top's registers sat after the banks' on
 average, and the write data into ``u_bank7`` missed setup by 26.0 ps while the
 returns out of the banks kept 74 ps (run ``top-signoff-4``).
 
-As built in the release run ``release-1.0``, the top's 5,680 registers are
-clocked 687.0 to 740.0 ps after the ``kv_clk`` port at SS, and every port
-register is within 28.4 ps of the port registers' mean (715.0 ps), the
-latest at ``u_write_if.storage[315]``. The eight taps' means lie within
-10.2 ps of that mean, tap 3 the earliest and tap 1 the latest. The banks'
-``clk`` pins are reached at 465.1 to 484.9 ps, ahead by the bank's own
-insertion (240.8 ps at SS in its view; 237.8 ps in run ``top-signoff-9``).
+As built in the release run ``release-1.1``, the top has 5,720 registers,
+every port register is within 31.0 ps of the port registers' mean at SS
+(sign-off's port skew), and the banks' ``clk`` pins are reached ahead of
+the top's registers by the bank's own insertion (240.8 ps at SS in its
+view). In run ``release-1.0`` the top's registers were clocked 687.0 to
+740.0 ps after the ``kv_clk`` port at SS, the eight taps' means within 10.2
+ps of the port registers' mean; those figures were not read again for run
+``release-1.1``.
 
 Floorplan
 ---------

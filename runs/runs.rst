@@ -34,6 +34,8 @@ top-signoff-8    kvms      rebuilt, OPEN (ir tool)  +5.6 ps   0         +11.5 ps
 top-signoff-9    kvms      rebuilt, OPEN (ir tool)  +18.1 ps  0         +9.9 ps  0         0 judged  187,096        031c8f8
 release-1.0      kvms_bank release, PASS            +8.8 ps   0         +11.2 ps 0         0 judged  16,595         c3f0479
 release-1.0      kvms      release, OPEN (ir tool)  +23.5 ps  0         +10.3 ps 0         0 judged  187,096        c3f0479
+release-1.1      kvms_bank release, PASS            +8.8 ps   0         +11.2 ps 0         0 judged  16,595         ecba6a0
+release-1.1      kvms      release, OPEN (ir tool)  +10.2 ps  0         +12.9 ps 0         0 judged  187,096        ecba6a0
 ================ ========= ======================== ========= ========= ======== ========= ========= ============== =======
 
 Records: ``trial-synthesis.rst``, ``top-place.rst``, ``bank-route.rst``,
@@ -44,10 +46,12 @@ the table), ``top-signoff-1.rst``, ``top-signoff-2.rst``,
 ``top-signoff-4.rst``, ``top-signoff-5.rst``, ``bank-signoff-6.rst``, ``top-signoff-6.rst``,
 ``bank-signoff-7.rst``, ``top-signoff-7.rst`` (to the last ECO round's final
 stage; not signed off, lost with its machine), ``bank-signoff-8.rst``,
-``top-signoff-8.rst``, ``top-signoff-9.rst`` and ``release-1.0.rst`` (the
-release run of ``make signoff`` from a clean checkout, both levels).
+``top-signoff-8.rst``, ``top-signoff-9.rst``, ``release-1.0.rst`` (the
+release run of ``make signoff`` from a clean checkout, both levels) and
+``release-1.1.rst`` (the release run of the R4 change, both levels from an
+empty build folder).
 ``bank-place`` is the placement stage of ``bank-route`` (its record gives the
 placed figures). Pictures: ``kvms_bank_placed.png``, ``kvms_bank_routed.png``,
 ``kvms_placed.png``, ``kvms_congestion.png``, ``kvms_routed.png`` and
 ``kvms_routed_strip.png`` (the strip at the arbiter, 60 by 16.8 um), all
-of run ``release-1.0``.
+of run ``release-1.1``.

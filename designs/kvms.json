@@ -61,7 +61,7 @@
       "+test=reset",
       "+test=mixed",
       "+test=mixed +slow +case=tests/cases/mixed_slow.hex",
-      "+test=fence_early,same_bank,enable_stuck,credit_init_stuck,reenable,reset_edge,credit_reset"
+      "+test=fence_early,same_bank,enable_stuck,credit_init_stuck,credit_init_wrap,enable_behind_set,reenable,reset_edge,credit_reset"
     ]
   },
   "spec": "doc/interface.rst",

@@ -6,9 +6,9 @@ and R14 to R16 come from a second such review after RTL freeze, each with an RTL
 or interface change behind it. Each finding gives a case that fails without its
 fix, the severity, the fix now in the plan and interface documents, and the test
 or run that shows it. In the last column workload, latency, fence, table, ecc,
-credits, enable, reset, credit_reset, enable_stuck, credit_init_stuck and
-reset_edge are runs of
-the top-level testbench.
+credits, enable, reset, credit_reset, enable_stuck, credit_init_stuck,
+credit_init_wrap, enable_behind_set and reset_edge are runs of the top-level
+testbench.
 
 .. list-table::
    :header-rows: 1
@@ -56,12 +56,16 @@ the top-level testbench.
        write waits until every credit is home, a counter never exceeds
        ``credit_init``, and a ``core_enable`` write drops its cores from the
        edge after it is accepted, ahead of any packet that waits at the head
-       of the link.
+       of the link, in whichever entry of the link's queue it waits, and is
+       judged against the value that the ``core_enable`` writes ahead of it
+       leave.
      - credits (rewrite with a slow core), enable (stuck core dropped in
        mid-gather), credit_init_stuck (a ``credit_init`` rewrite waits for a
        stuck core that still holds lines, and the ``core_enable`` write
-       behind it drops the core), reset (mid-gather with full cores), message
-       model
+       behind it drops the core), credit_init_wrap (the same with the
+       ``credit_init`` write in each of the link queue's four entries),
+       enable_behind_set (the drop behind a waiting write that sets a bit),
+       reset (mid-gather with full cores), message model
    * - R5
      - ``kv_rst_n`` falls between edges while ``desc_ready`` is a registered 1,
        so the sequencer counts a beat as sent at the edge at which the input

@@ -223,10 +223,14 @@ they hold. The credits that the cores return for those lines meet a
 ``credit_init`` of 0, so they are dropped and set ``kv_error``, which the
 sequencer clears afterwards.
 
-**core_enable.** A write that, as it is accepted, sets no bit that is clear
-in ``core_enable`` drops each core whose bit is 0 in it at the edge after the
-one that accepts it, whatever packets accepted ahead of it still wait in the
-link, and the core stays dropped until a write accepted later sets its bit.
+**core_enable.** A write is judged against the value that the
+``core_enable`` writes accepted ahead of it leave, in link order (0xFF when
+none has been accepted since reset), which is the value that it meets at the
+head of the link. The sequencer can therefore tell from its own writes alone
+whether a write drops cores. A write that sets no bit that is clear in that
+value drops each core whose bit is 0 in it at the edge after the one that
+accepts it, whatever packets accepted ahead of it still wait in the link, and
+the core stays dropped until a write accepted later sets its bit.
 From the next line sent on, no line waits for a dropped core's credit or takes
 one from it, and no ``credit_init`` write waits for its counter. So a core that
 has stopped returning credits can be dropped in the middle of a gather, and
@@ -246,8 +250,9 @@ always be dropped, the sequencer keeps at most two gathers outstanding
 (accepted and not finished), sends a ``credit_init`` write, or a
 ``core_enable`` write that sets a bit, only when no gather is outstanding,
 sends at most two packets behind a ``credit_init`` write that may still wait
-for credits, and counts in a fence no write packet that has to wait for an
-outstanding gather.
+for credits, besides one ``core_enable`` write that drops cores (the third
+beat of the link's room), and counts in a fence no write packet that has to
+wait for an outstanding gather.
 
 A gather is in flight from its acceptance until its last line has left the
 core ports.

@@ -160,9 +160,10 @@ These rules were chosen to write the models, and the RTL must follow them.
 #. A ``credit_init`` write is applied only when no gather is in flight, every
    enabled counter equals ``credit_init``, and neither credit return register
    of any core holds a pulse (mutants 3 and 4).
-#. A ``core_enable`` write that sets no bit that is clear drops its cores as
-   it enters the link, so the next pop decision and any waiting
-   ``credit_init`` write ignore them. A write that sets a bit waits until no
+#. A ``core_enable`` write that sets no bit that is clear in the value that
+   the ``core_enable`` writes ahead of it leave drops its cores as it enters
+   the link, so the next pop decision and any waiting ``credit_init`` write
+   ignore them. A write that sets a bit waits until no
    gather is in flight. The message model's link holds one packet, at its
    head, so there entering the link and reaching the head are one step.
 #. A credit pulse that arrives while its counter equals ``credit_init`` is

@@ -4,8 +4,9 @@
 // pin runs on credits that the centre returns as packets leave, so both ends of
 // the long crossing are registers. A packet leaves the head only when its order
 // rule allows it, and a fence also drops the ready flag until it passes. A
-// core_enable write that sets no enabled bit drops its cleared cores from the
-// edge after it enters the link, ahead of whatever waits at the head.
+// core_enable write that sets no bit clear in the value that the writes ahead
+// of it leave drops its cleared cores from the edge after it enters the link,
+// ahead of whatever waits at the head.
 module kvms_desc_if
   import kvms_pkg::*;
 (
@@ -77,6 +78,8 @@ module kvms_desc_if
   logic                   queue_empty;
   logic                   queue_push;
   logic                   queue_pop;
+  logic                   input_enable_write;
+  logic [7:0]             link_enable;
   logic [7:0]             input_drops;
   logic [7:0]             queue_drops [QUEUE_DEPTH];
 
@@ -168,14 +171,25 @@ module kvms_desc_if
   end
 
   // Cores that a core_enable write in the link drops before it reaches the
-  // head: the zero bits of a write that sets no bit clear in core_enable as
-  // it enters. A queue entry counts while it holds a packet, up to the edge
-  // at which the packet leaves the head and the register write makes the drop
-  // lasting. The mask is written to the free entry at the write pointer
-  // whenever the input register holds a packet, and counts only once the
-  // packet has been pushed there.
-  assign input_drops = (input_valid && input_packet[43:40] == KIND_REGISTER && input_packet[7:0] == REG_CORE_ENABLE
-                        && (input_packet[15:8] & ~core_enable) == '0) ? ~input_packet[15:8] : '0;
+  // head: the zero bits of a write that sets no bit clear in link_enable, the
+  // value that the core_enable writes accepted before it leave in link order
+  // (the value of core_enable when it reaches the head). A queue entry counts
+  // while it holds a packet, up to the edge at which the packet leaves the
+  // head and the register write makes the drop lasting. The mask is written to
+  // the free entry at the write pointer whenever the input register holds a
+  // packet, and counts only once the packet has been pushed there.
+  assign input_enable_write = input_valid && input_packet[43:40] == KIND_REGISTER
+                              && input_packet[7:0] == REG_CORE_ENABLE;
+  assign input_drops = (input_enable_write && (input_packet[15:8] & ~link_enable) == '0)
+                       ? ~input_packet[15:8] : '0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      link_enable <= '1;
+    end else if (input_enable_write) begin
+      link_enable <= input_packet[15:8];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (input_valid) begin
@@ -183,10 +197,12 @@ module kvms_desc_if
     end
   end
 
+  // An entry holds a packet when its distance from the read pointer, modulo
+  // the queue depth, is below the count.
   always_comb begin
     drop_next = input_drops;
     for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
-      if (3'(2'(entry) - queue_read) < queue_count) begin
+      if ({1'b0, 2'(2'(entry) - queue_read)} < queue_count) begin
         drop_next = drop_next | queue_drops[entry];
       end
     end

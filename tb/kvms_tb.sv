@@ -2054,12 +2054,51 @@ module kvms_tb;
     bench.gather(6, 0, 1, 2);
   endtask
 
+  // Two one-block sequences (blocks 0 and 1 of sequence 0, head 1) in bank 2, frames 0 to 3, with credit_init 8 and
+  // every credit returned delay cycles after its line.
+  task automatic stuck_core_start(int delay);
+    start_run(8);
+    bench.set_credits(delay, 0);
+    bench.map(0, 0, bench.entry_of(1, 2, 0, 2, 1));
+    bench.map(0, 1, bench.entry_of(1, 2, 2, 2, 3));
+    for (int frame = 0; frame < 4; frame++)
+      bench.fill_marked(2, frame);
+    bench.fence_all();
+    wait_quiet();
+  endtask
+
+  // Gather block 0, and stop a core's credits once the last line is out, so that it keeps the lines it holds.
+  task automatic gather_then_stick(int core, output int unsigned base);
+    base = bench.gather_serial + 1;
+    bench.gather(0, 0, 1, 1);
+    wait_gather_line(base, 64);
+    bench.core_stuck[core] = 1'b1;
+    if (bench.held[core] == 0)
+      bench.fail($sformatf("core %0d holds no line when it stops returning credits", core));
+  endtask
+
+  // With no gather outstanding, a credit_init rewrite that waits for a stuck core's credits, then 50 cycles later a
+  // core_enable write that drops that core and a gather of block 1, both accepted behind the waiting rewrite.
+  task automatic rewrite_behind_stuck(int core);
+    int unsigned taken = bench.desc_taken;
+    bit done;
+    bench.register_write(CREDIT_INIT, 8);
+    wait_accepted(taken + 1, 50, done);
+    if (!done)
+      bench.fail("credit_init write not accepted with no gather outstanding");
+    clock(50);
+    bench.register_write(CORE_ENABLE, ~(8'h01 << core));
+    bench.gather(0, 1, 1, 1);
+    wait_accepted(taken + 3, 50, done);
+    if (!done)
+      bench.fail("core_enable write and gather not accepted behind the waiting credit_init write");
+  endtask
+
   // A credit_init rewrite waits at the head for a core that holds lines and has stopped returning credits. The
   // core_enable write behind it must still drop that core, so that the rewrite and the gather behind it complete
   // with the other seven cores.
   task automatic run_credit_init_stuck();
     int unsigned base;
-    int unsigned taken;
     bit done;
     start_run(8);
     bench.set_credits(4, 0);
@@ -2069,31 +2108,85 @@ module kvms_tb;
     bench.fence_all();
     wait_quiet();
 
-    base = bench.gather_serial + 1;
-    bench.gather(0, 0, 1, 1);
-    wait_gather_line(base, 64);
-    bench.core_stuck[5] = 1'b1;
-    if (bench.held[5] == 0)
-      bench.fail("core 5 holds no line when it stops returning credits");
-
-    // no gather outstanding: the rewrite is accepted and waits for core 5's credits
-    taken = bench.desc_taken;
-    bench.register_write(CREDIT_INIT, 8);
-    wait_accepted(taken + 1, 50, done);
-    if (!done)
-      bench.fail("credit_init write not accepted with no gather outstanding");
-    clock(50);
-    bench.register_write(CORE_ENABLE, 8'hDF);
-    bench.gather(0, 1, 1, 1);
-    wait_accepted(taken + 3, 50, done);
-    if (!done)
-      bench.fail("core_enable write and gather not accepted behind the waiting credit_init write");
+    gather_then_stick(5, base);
+    rewrite_behind_stuck(5);
     wait_delivered(3000, "gather behind a credit_init write that waits for stuck core 5", done);
     if (!done)
       $finish;
     else
       $display("credit_init write behind stuck core 5: gather %0d delivered, first line at cycle %0d", base + 1,
                bench.first_line_cycle[base + 1]);
+  endtask
+
+  // run_credit_init_stuck's input with the credit_init write in each of the link queue's four entries. The other
+  // cores return each credit 150 cycles after its line, so they still hold lines while the core_enable write that
+  // drops core 7 enters the link. Each round puts three packets into the queue (the waiting credit_init write, the
+  // core_enable write and the gather behind them), while every other packet meets an idle link, so the credit_init
+  // write's entry moves by three each round and any four rounds in a row put it in every entry. Eight are run.
+  task automatic run_credit_init_wrap();
+    int unsigned base;
+    bit done;
+    stuck_core_start(150);
+
+    for (int round = 0; round < 8; round++) begin
+      gather_then_stick(7, base);
+
+      rewrite_behind_stuck(7);
+      wait_delivered(3000, $sformatf("round %0d: gather behind a credit_init write that waits for stuck core 7", round),
+                     done);
+      if (!done)
+        $finish;
+      $display("round %0d, credit_init write behind stuck core 7: gather %0d delivered, first line at cycle %0d", round,
+               base + 1, bench.first_line_cycle[base + 1]);
+
+      // Core 7 recovers. The rewrite loaded its counter while it was out, so each credit it returns is one too many.
+      bench.raise_error();
+      bench.core_stuck[7] = 1'b0;
+      wait_quiet();
+      check_error();
+      clear_error();
+      bench.register_write(CORE_ENABLE, 8'hFF);
+      wait_quiet();
+    end
+  endtask
+
+  // A core_enable write that clears core 7 alone waits behind one that brings core 5 back, both behind a credit_init
+  // write that waits for stuck core 7. The register still holds the value without core 5 when the drop is accepted,
+  // so the drop is judged against the value that the write ahead of it leaves.
+  task automatic run_enable_behind_set();
+    int unsigned base;
+    int unsigned taken;
+    bit done;
+    stuck_core_start(4);
+    bench.register_write(CORE_ENABLE, 8'hDF);
+    bench.fence_all();
+    wait_quiet();
+
+    gather_then_stick(7, base);
+
+    // no gather outstanding: both writes are accepted, and the rewrite waits for core 7's credits
+    taken = bench.desc_taken;
+    bench.register_write(CREDIT_INIT, 8);
+    bench.register_write(CORE_ENABLE, 8'hFF);
+    wait_accepted(taken + 2, 50, done);
+    if (!done)
+      bench.fail("credit_init and core_enable writes not accepted with no gather outstanding");
+    clock(50);
+    bench.register_write(CORE_ENABLE, 8'h7F);
+    wait_accepted(taken + 3, 50, done);
+    if (!done)
+      bench.fail("core_enable write that drops core 7 not accepted");
+    clock(1000);
+    bench.gather(0, 1, 1, 1);
+    wait_accepted(taken + 4, 50, done);
+    if (!done)
+      bench.fail("gather not accepted behind the core_enable writes");
+    wait_delivered(3000, "gather behind a core_enable write that drops core 7 behind one that sets core 5", done);
+    if (!done)
+      $finish;
+    else
+      $display("core_enable write dropping core 7 behind one setting core 5: gather %0d delivered, first line at cycle %0d",
+               base + 1, bench.first_line_cycle[base + 1]);
   endtask
 
   // a dropped core drains and comes back, then comes back before it drains
@@ -2245,6 +2338,8 @@ module kvms_tb;
       "same_bank": run_same_bank();
       "enable_stuck": run_enable_stuck();
       "credit_init_stuck": run_credit_init_stuck();
+      "credit_init_wrap": run_credit_init_wrap();
+      "enable_behind_set": run_enable_behind_set();
       "reenable": run_reenable();
       "reset_edge": run_reset_edge();
       default: bench.fail({"no run named ", name});

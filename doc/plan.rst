@@ -935,7 +935,7 @@ RTL freeze and outline
 The RTL was frozen at commit 116d285. The runs after it (bank route and
 sign-off, top clock tree and route) called for no RTL change. An RTL change
 since needs a reason from a report, a review finding or a failing test, and is
-recorded with it. There have been two, each touching only top-level units, so
+recorded with it. There have been three, each touching only top-level units, so
 the bank's layout stands:
 
 - commit ebc1aae, for R14 and R16 of the design review, each shown by a
@@ -944,7 +944,11 @@ the bank's layout stands:
   ``kvms_desc_if`` and ``kvms_multicast``;
 - commit 7283226, for R4: a ``credit_init`` write waiting for a stuck core
   that holds lines kept the ``core_enable`` write behind it from dropping the
-  core (credit_init_stuck hangs), in ``kvms_desc_if`` and ``kvms_multicast``.
+  core (credit_init_stuck hangs), in ``kvms_desc_if`` and ``kvms_multicast``;
+- commit e4365b9, for R4: the drop was lost while the write waited in a
+  queue entry below the read pointer, and was judged against the register
+  rather than the writes ahead of it (credit_init_wrap and enable_behind_set
+  hang), in ``kvms_desc_if``.
 
 The outline that 54% bank utilization gives, fixed with the freeze:
 

@@ -193,6 +193,13 @@ top-signoff-9       layer RC of the top M7 C +32% on 1.3% of   M7 alone fitted a
                     the signal wire, the other eleven within   (0.0675 fF/um), the others kept              M5 C +16% and M7 C -12%
                     1%                                                                                      (``release-1.1``), open after
                                                                                                             three fits
+release-1.1         layer RC of the top M5 C +16%, M7 C -12%:  M5 and M7 set to the value nearest in ratio  M5 C -9%, M7 C -11%
+                    each route moves these two fits by more    to the extremes of their fits                (``release-1.2``), open
+                    than 10%
+release-1.2         global route -67.6 ps against a margin of  a second setup repair after the hold         +9.0 ps at global route in a
+                    10, 95.6 ps from the extraction: a hold    repair (trial of the stage only)             trial, not yet in the flow,
+                    buffer at the root of ``wr_valid`` broke                                                open
+                    the clock gates' enable checks
 =================== ========================================== ============================================ ==============================
 
 Two lessons stand out. Every global route moved the top's clock spine and
@@ -225,7 +232,8 @@ routed extraction then read -12.5 ps against -13.6 ps, and +8.7 ps against
 release run drew the bank once more: the same to its global route, then a
 detailed route with 16 more vias, -13.6 ps at the routed extraction again
 and +8.8 ps at sign-off (``release-1.0``). In run ``release-1.1`` the bank
-repeated run ``release-1.0`` to the figure, its detailed route included.
+repeated run ``release-1.0`` to the figure, its detailed route included, and
+run ``release-1.2`` kept that build and read the same figures at sign-off.
 Since run ``top-signoff-8`` the
 top's router runs at 14 threads, and no top has yet been built twice from
 the same inputs at that count.

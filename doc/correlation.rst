@@ -5,7 +5,7 @@ Each level is timed before routing on estimates and after routing on its own
 extraction, and the flow repairs at every stage with a margin for what the
 next one adds. The tables below give how far the estimates stood from the
 extraction, and what each stage left against its margin, in the final runs of
-both levels, the release run ``release-1.1`` (commit ecba6a0). ``make
+both levels, the release run ``release-1.2`` (commit 7514e1b). ``make
 check-targets`` measures the correlation and reads the stage reports. Paths
 that end at or start from an SRAM rest on its typical-only timing view,
 derated by 10%, so their figures are estimates. The top's timing of the banks
@@ -27,20 +27,20 @@ Unit R in ohm/um and C in fF/um, as extracted, with the estimate's error:
 ===== ================= ================= ================= =================
 Layer Bank R            Bank C            Top R             Top C
 ===== ================= ================= ================= =================
-M2    29.8 (-0%)        0.161 (+3%)       29.8 (+0%)        0.193 (+1%)
-M3    31.3 (-0%)        0.163 (-2%)       31.6 (-0%)        0.139 (+2%)
-M4    17.8 (+0%)        0.165 (-1%)       17.9 (+0%)        0.213 (+0%)
-M5    18.8 (+0%)        0.188 (-0%)       18.5 (-0%)        0.107 (+16%)
-M6                                        11.4 (-0%)        0.232 (-1%)
-M7                                        10.1 (+3%)        0.077 (-12%)
+M2    29.8 (-0%)        0.161 (+3%)       29.8 (+0%)        0.196 (-0%)
+M3    31.3 (-0%)        0.163 (-2%)       31.5 (+0%)        0.144 (-2%)
+M4    17.8 (+0%)        0.165 (-1%)       17.9 (+0%)        0.214 (+0%)
+M5    18.8 (+0%)        0.188 (-0%)       18.4 (+0%)        0.129 (-9%)
+M6                                        11.3 (+0%)        0.232 (-1%)
+M7                                        10.6 (-2%)        0.081 (-11%)
 ===== ================= ================= ================= =================
 
 ================================ ==================== ====================
 Figure                           Bank                 Top
 ================================ ==================== ====================
-routed signal nets fitted        5,209                18,896
-median net-delay error           2.2% (2,573 nets)    2.0% (2,819 nets)
-run                              ``release-1.1``      ``release-1.1``
+routed signal nets fitted        5,209                19,182
+median net-delay error           2.2% (2,573 nets)    2.0% (2,733 nets)
+run                              ``release-1.2``      ``release-1.2``
 ================================ ==================== ====================
 
 The bank's layers took the fit of run ``bank-signoff-3``'s extraction, where
@@ -78,11 +78,16 @@ capacitance at 0.0760 fF/um (0.0654 to 0.0866 over resampled nets), 11%
 above the refitted 0.0675, and run ``release-1.1`` at 0.0769 (0.0655 to
 0.0867), 12% above it. In run ``release-1.1`` M5's capacitance also moved,
 from 0.129 to 0.107 fF/um (0.1011 to 0.1132) on about the same wire
-(52,212 um), so its estimate of 0.124 stands 16% high; the other ten
-figures are within 3%. The item stays open after the third fit. The
+(52,212 um), 16% below its estimate of 0.124. Since each route moves these
+two layers by more than a fit to one route can follow, their estimates
+were set to the values nearest in ratio to the extremes of their fits
+(2 / (1/Cmin + 1/Cmax), commit 31ce072): 0.1172 for M5 and 0.0719 for M7.
+Run ``release-1.2`` read M5 at 0.1293 (0.1246 to 0.1337), 9% above its
+estimate, and M7 at 0.0811 (0.0716 to 0.0896), 11% above it, so M7 misses
+by a point and the item stays open. The other ten figures are within 2%. The
 bank's widest interval is M2's capacitance, 0.1576 to 0.1690 fF/um about
 0.1631 (run ``bank-signoff-8``; 0.1556 to 0.1663 about 0.1611 in runs
-``release-1.0`` and ``release-1.1``). The median net-delay error, which weighs
+``release-1.0`` to ``release-1.2``). The median net-delay error, which weighs
 each layer by its use, passes.
 
 Stage margins
@@ -92,12 +97,12 @@ Setup is repaired to 20 ps after the clock tree and to 10 ps at global route.
 Hold is repaired to 5 ps at the tree, to 12 ps at the bank's global route and
 ECO, and to 15 ps in the top's ECO. Extraction must come within 30 ps of the
 global route's setup figure. Each row is after the stage's repair unless it
-says otherwise. Hold TNS at SS was -11,604.3 ps at the bank and -86,980.0 ps
-at the top before the tree's repair and -51.4 ps at the top's global route
+says otherwise. Hold TNS at SS was -11,604.3 ps at the bank and -88,197.5 ps
+at the top before the tree's repair and -442.0 ps at the top's global route
 with the taps set, and 0 at every other stage. Setup TNS at FF is 0 at every
 stage.
 
-Bank, run ``release-1.1`` (the same figures as run ``release-1.0``):
+Bank, run ``release-1.2`` (the same figures as runs ``release-1.0`` and ``release-1.1``):
 
 ================================== ======== ========== ========== ========== ========== ========== =========
 Stage                              Margin   SS setup   SS TNS     SS hold    FF setup   FF hold    FF TNS
@@ -119,41 +124,44 @@ The row "global route, first repair" is the stage's first repair on the
 route of its changes. Its second pass steps a delay cell down and meets the
 margin.
 
-Top, run ``release-1.1``:
+Top, run ``release-1.2``:
 
 ================================== ======== ========== ========== ========== ========== ========== =========
 Stage                              Margin   SS setup   SS TNS     SS hold    FF setup   FF hold    FF TNS
 ================================== ======== ========== ========== ========== ========== ========== =========
-placed (ideal clocks)                       +71.6 ps   0
-tree, before repair                         +37.7 ps   0          -96.8 ps   +293.0 ps  -62.4 ps   -58,378 ps
-tree, after repair                 20 / 5   +28.1 ps   0          +17.2 ps   +258.2 ps  +5.0 ps    0
-first global route, taps stage              +0.4 ps    0          +2.8 ps    +284.7 ps  -1.1 ps    -1.8 ps
-global route, taps set                      -168.6 ps  -4,707 ps  -45.7 ps   +295.4 ps  -28.1 ps   -1,990 ps
-global route, after repair         10 / 5   +10.5 ps   0          -14.9 ps   +272.9 ps  -17.6 ps   -226.3 ps
-routing stage's global route                +25.0 ps   0          -15.5 ps   +276.1 ps  -17.9 ps   -237.4 ps
-routed and extracted, before ECO            -25.2 ps   -26.7 ps   -22.1 ps   +299.3 ps  -23.6 ps   -524.8 ps
-first ECO round, own view          25 / 15  +27.1 ps   0          +36.5 ps   +285.7 ps  +15.0 ps   0
-first ECO round, extracted                  -30.9 ps   -54.7 ps   +25.9 ps   +274.9 ps  +9.5 ps    0
-second ECO round, own view         25 / 15  +26.9 ps   0          +32.9 ps   +274.9 ps  +15.0 ps   0
-second ECO round, extracted                 +10.2 ps   0          +33.0 ps   +276.5 ps  +12.9 ps   0
-final, extracted                   0 / 0    +10.2 ps   0          +33.0 ps   +285.5 ps  +12.9 ps   0
+placed (ideal clocks)                       +65.5 ps   0
+tree, before repair                         +35.6 ps   0          -98.8 ps   +298.8 ps  -64.8 ps   -59,068 ps
+tree, after repair                 20 / 5   +32.9 ps   0          +19.3 ps   +263.3 ps  +4.7 ps    0
+first global route, taps stage              -12.4 ps   -21.0 ps   +10.5 ps   +293.4 ps  -3.0 ps    -9.2 ps
+global route, taps set                      -164.6 ps  -8,035 ps  -52.8 ps   +286.6 ps  -38.4 ps   -7,681 ps
+global route, after repair         10 / 5   -67.6 ps   -713.1 ps  +20.8 ps   +281.3 ps  +3.5 ps    0
+routing stage's global route                -65.5 ps   -688.7 ps  +19.1 ps   +280.2 ps  +3.3 ps    0
+routed and extracted, before ECO            -13.6 ps   -38.7 ps   +17.7 ps   +307.7 ps  -2.1 ps    -2.1 ps
+first ECO round, own view          25 / 15  +25.1 ps   0          +37.2 ps   +295.2 ps  +15.0 ps   0
+first ECO round, extracted                  +28.0 ps   0          +29.2 ps   +306.1 ps  +8.3 ps    0
+final, extracted                   0 / 0    +28.0 ps   0          +29.2 ps   +301.7 ps  +8.3 ps    0
 ================================== ======== ========== ========== ========== ========== ========== =========
 
 The margin column gives setup and hold. Extracted setup came within 4.5 ps
-of global route's at the bank and within 0.3 ps at the top (run
-``release-1.1``), against 30. Every stage of both levels meets its setup
-margin. The top's hold after global route's repair (-14.9 ps at SS and
--17.6 ps at FF, against 5) is taken again by the ECO, since the full route
-after the repair moves the taps. The first round's new route missed setup
-by 30.9 ps, the second round repaired it, and the third found timing and
-every limit met and kept the database. The final stage reads the second
-round's figures; sign-off reads +10.2 ps.
+of global route's at the bank, against 30. At the top it stands 95.6 ps
+above it, and the global route missed its 10 ps setup margin at -67.6 ps.
+The stage's hold repair put an ``HB4xp67`` at the root of the ``wr_valid``
+fan-out (145.7 ps at SS), and its setup margin did not hold the enable
+checks of the write buffer's four clock gates behind it, which went from
+above -52.4 ps to -56.7 ps on the stock route. The global-route estimate of
+that buffer's net is also about twice its extraction (8.5 fF of load
+against 4.3 fF of wire), so the routed database read -13.6 ps before the ECO,
+and the first round met every limit at +28.0 ps. The second and third rounds
+kept the database. A trial of the stage with a second setup repair after
+the hold repair read +9.0 ps at global route (run ``release-1.2``'s record),
+and is the first change for the next run of the top. Every other stage of
+both levels meets its setup margin.
 
 The ECO's own view rests on the extraction for every net that it leaves
 alone and on the placement estimate for every net that it changes, and each
 round routes every net again. At the bank the rounds' extractions came
-within 16.7 and 0.9 ps of their own views (runs ``release-1.0`` and ``release-1.1``; 21.6 and
+within 16.7 and 0.9 ps of their own views (runs ``release-1.0`` to ``release-1.2``; 21.6 and
 0.9 ps in run ``bank-signoff-8``). At the top the first round's extraction
-came within 58.0 ps of its own view and the second round's within 16.7 ps
-(run ``release-1.1``; 5.9 ps in run ``release-1.0``, 7.0 ps in run
+came within 2.9 ps of its own view (run ``release-1.2``; 58.0 and 16.7 ps
+in run ``release-1.1``, 5.9 ps in run ``release-1.0``, 7.0 ps in run
 ``top-signoff-9`` and 31.2 ps in run ``top-signoff-8``).

@@ -481,14 +481,13 @@ Balanced to the taps alone, the top's registers sat after the banks' on
 average, and the write data into ``u_bank7`` missed setup by 26.0 ps while the
 returns out of the banks kept 74 ps (run ``top-signoff-4``).
 
-As built in the release run ``release-1.1``, the top has 5,720 registers,
-every port register is within 31.0 ps of the port registers' mean at SS
+As built in the release run ``release-1.2``, the top has 5,728 registers,
+every port register is within 29.1 ps of the port registers' mean at SS
 (sign-off's port skew), and the banks' ``clk`` pins are reached ahead of
 the top's registers by the bank's own insertion (240.8 ps at SS in its
-view). In run ``release-1.0`` the top's registers were clocked 687.0 to
-740.0 ps after the ``kv_clk`` port at SS, the eight taps' means within 10.2
-ps of the port registers' mean; those figures were not read again for run
-``release-1.1``.
+view). The top's registers are clocked 660.9 to 725.6 ps after the
+``kv_clk`` port at SS, and the eight taps' means lie within 10.7 ps of the
+port registers' mean (the flow's final clock report).
 
 Floorplan
 ---------

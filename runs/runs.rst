@@ -36,6 +36,8 @@ release-1.0      kvms_bank release, PASS            +8.8 ps   0         +11.2 ps
 release-1.0      kvms      release, OPEN (ir tool)  +23.5 ps  0         +10.3 ps 0         0 judged  187,096        c3f0479
 release-1.1      kvms_bank release, PASS            +8.8 ps   0         +11.2 ps 0         0 judged  16,595         ecba6a0
 release-1.1      kvms      release, OPEN (ir tool)  +10.2 ps  0         +12.9 ps 0         0 judged  187,096        ecba6a0
+release-1.2      kvms_bank release, PASS            +8.8 ps   0         +11.2 ps 0         0 judged  16,595         7514e1b
+release-1.2      kvms      release, OPEN (ir tool)  +28.0 ps  0         +8.3 ps  0         0 judged  187,096        7514e1b
 ================ ========= ======================== ========= ========= ======== ========= ========= ============== =======
 
 Records: ``trial-synthesis.rst``, ``top-place.rst``, ``bank-route.rst``,
@@ -49,9 +51,11 @@ stage; not signed off, lost with its machine), ``bank-signoff-8.rst``,
 ``top-signoff-8.rst``, ``top-signoff-9.rst``, ``release-1.0.rst`` (the
 release run of ``make signoff`` from a clean checkout, both levels) and
 ``release-1.1.rst`` (the release run of the R4 change, both levels from an
-empty build folder).
+empty build folder) and ``release-1.2.rst`` (the release run of the second
+R4 change, the top built again).
 ``bank-place`` is the placement stage of ``bank-route`` (its record gives the
 placed figures). Pictures: ``kvms_bank_placed.png``, ``kvms_bank_routed.png``,
 ``kvms_placed.png``, ``kvms_congestion.png``, ``kvms_routed.png`` and
-``kvms_routed_strip.png`` (the strip at the arbiter, 60 by 16.8 um), all
-of run ``release-1.1``.
+``kvms_routed_strip.png`` (the strip at the arbiter, 60 by 16.8 um), the
+top's of run ``release-1.2`` and the bank's of its build in run
+``release-1.1``, which run ``release-1.2`` kept.

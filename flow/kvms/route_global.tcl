@@ -30,12 +30,49 @@ report_kvms_slack $reports/route_global_slack.rpt "after the taps are balanced"
 # Repairs are timed on the global route's wires and then routed again in
 # full. Incremental routing during repair stopped with GRT-0228 (an edge usage
 # of 65535) on this top.
+#
+# Repair aims above the stage's margin by an allowance for the route after it,
+# on which the stage is judged: the stock wires that repair is timed on and
+# the resistance-aware route differ on the paths that repair leaves at its
+# target (+10.1 ps on the stock route read +9.0 ps after it, in a trial on
+# the tree of run release-1.2).
+set route_repair_allowance 5
+set route_repair_target [expr {$route_setup_margin + $route_repair_allowance}]
 repair_design_all_modes -slew_margin $slew_margin -max_wire_length $max_wire_length
-repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100
+repair_timing -setup -setup_margin $route_repair_target -repair_tns 100
+
+# Hold repair keeps the setup target, and setup is repaired again around the
+# hold buffers whenever it falls below the target, without removing them;
+# hold is repaired again if that setup repair takes it below its margin. In
+# run release-1.2, hold repair put an HB4xp67 (145.7 ps at SS) at the root of
+# wr_valid's fan-out, behind its port buffer, and the enable checks of
+# u_write_if's four clock gates went from above the margin to -56.7 ps on the
+# stock route, although repair_timing -hold was given the setup margin. The
+# trial above with one more setup repair read +10.1 ps there.
+# scan_en is freed, so that the scan paths get their hold repair here as well.
+proc worst_setup {} {
+  return [sta::time_sta_ui [sta::worst_slack_cmd max]]
+}
+proc worst_hold {} {
+  return [sta::time_sta_ui [sta::worst_slack_cmd min]]
+}
 set held [get_ports $scan_enable_port]
 unset_case_analysis $held
 set_false_path -hold -from $held
-repair_timing -hold -hold_margin $hold_margin -setup_margin $route_setup_margin -max_buffer_percent 40
+foreach round {1 2} {
+  repair_timing -hold -hold_margin $hold_margin -setup_margin $route_repair_target -max_buffer_percent 40
+  set setup [worst_setup]
+  puts [format "route: hold repair %d, setup %.1f ps, hold %.1f ps" $round $setup [worst_hold]]
+  if {$setup >= $route_repair_target} {
+    break
+  }
+  repair_timing -setup -setup_margin $route_repair_target -repair_tns 100 -skip_buffer_removal
+  set hold [worst_hold]
+  puts [format "route: setup repair after hold repair %d, setup %.1f ps, hold %.1f ps" $round [worst_setup] $hold]
+  if {$hold >= $hold_margin} {
+    break
+  }
+}
 set_case_analysis [expr {[info exists ::env(SIGNOFF_MODE)] && $::env(SIGNOFF_MODE) eq "shift"}] $held
 detailed_placement
 check_placement

@@ -32,11 +32,13 @@ report_kvms_slack $reports/route_global_slack.rpt "after the taps are balanced"
 # of 65535) on this top.
 #
 # Repair aims above the stage's margin by an allowance for the route after it,
-# on which the stage is judged: the stock wires that repair is timed on and
-# the resistance-aware route differ on the paths that repair leaves at its
-# target (+10.1 ps on the stock route read +9.0 ps after it, in a trial on
-# the tree of run release-1.2).
-set route_repair_allowance 5
+# on which the stage is judged: between the stock wires that repair is timed
+# on and that route, the worst path moved by -10.9 ps in run release-1.2
+# (-56.7 to -67.6 ps) and by -1.1 ps in a trial with one more setup repair
+# on the same tree (+10.1 to +9.0 ps). On that tree, the first setup repair
+# stopped at -52.4 ps when aiming at 10 or 15 ps, and reached +5.1 ps when
+# aiming at 20 ps.
+set route_repair_allowance 10
 set route_repair_target [expr {$route_setup_margin + $route_repair_allowance}]
 repair_design_all_modes -slew_margin $slew_margin -max_wire_length $max_wire_length
 repair_timing -setup -setup_margin $route_repair_target -repair_tns 100
@@ -49,18 +51,27 @@ repair_timing -setup -setup_margin $route_repair_target -repair_tns 100
 # u_write_if's four clock gates went from above the margin to -56.7 ps on the
 # stock route, although repair_timing -hold was given the setup margin. The
 # trial above with one more setup repair read +10.1 ps there.
-# scan_en is freed, so that the scan paths get their hold repair here as well.
+# scan_en is freed for hold repair and its measure, so that the scan paths get
+# their hold repair here as well; setup is measured and repaired with it held,
+# as sign-off's modes hold it.
+set held [get_ports $scan_enable_port]
+set_false_path -hold -from $held
+proc hold_scan_enable {} {
+  set_case_analysis [expr {[info exists ::env(SIGNOFF_MODE)] && $::env(SIGNOFF_MODE) eq "shift"}] $::held
+}
 proc worst_setup {} {
   return [sta::time_sta_ui [sta::worst_slack_cmd max]]
 }
 proc worst_hold {} {
-  return [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  unset_case_analysis $::held
+  set slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  hold_scan_enable
+  return $slack
 }
-set held [get_ports $scan_enable_port]
-unset_case_analysis $held
-set_false_path -hold -from $held
 foreach round {1 2} {
+  unset_case_analysis $held
   repair_timing -hold -hold_margin $hold_margin -setup_margin $route_repair_target -max_buffer_percent 40
+  hold_scan_enable
   set setup [worst_setup]
   puts [format "route: hold repair %d, setup %.1f ps, hold %.1f ps" $round $setup [worst_hold]]
   if {$setup >= $route_repair_target} {
@@ -73,7 +84,6 @@ foreach round {1 2} {
     break
   }
 }
-set_case_analysis [expr {[info exists ::env(SIGNOFF_MODE)] && $::env(SIGNOFF_MODE) eq "shift"}] $held
 detailed_placement
 check_placement
 global_route -congestion_report_file $reports/route_global_congestion.rpt -verbose {*}$global_route_args

@@ -194,11 +194,12 @@ top-signoff-9       layer RC of the top M7 C +32% on 1.3% of   M7 alone fitted a
                     1%                                                                                      (``release-1.1``), open after
                                                                                                             three fits
 release-1.1         layer RC of the top M5 C +16%, M7 C -12%:  M5 and M7 set to the value nearest in ratio  M5 C -9%, M7 C -11%
-                    each route moves these two fits by more    to the extremes of their fits                (``release-1.2``), open
-                    than 10%
-release-1.2         global route -67.6 ps against a margin of  a second setup repair after the hold         +9.0 ps at global route in a
-                    10, 95.6 ps from the extraction: a hold    repair (trial of the stage only)             trial, not yet in the flow,
-                    buffer at the root of ``wr_valid`` broke                                                open
+                    each route moves these two fits by more    to the extremes of their fits                (``release-1.2``); M5 C -8%,
+                    than 10%                                                                                M7 C -21% (``release-1.3``),
+                                                                                                            open
+release-1.2         global route -67.6 ps against a margin of  repair aimed 10 ps above the margin, setup   +12.3 ps at global route,
+                    10, 95.6 ps from the extraction: a hold    repaired again after each hold repair that   16.7 ps from the extraction
+                    buffer at the root of ``wr_valid`` broke   leaves it under that target (89cdd1a)        (``release-1.3``)
                     the clock gates' enable checks
 =================== ========================================== ============================================ ==============================
 
@@ -233,10 +234,12 @@ release run drew the bank once more: the same to its global route, then a
 detailed route with 16 more vias, -13.6 ps at the routed extraction again
 and +8.8 ps at sign-off (``release-1.0``). In run ``release-1.1`` the bank
 repeated run ``release-1.0`` to the figure, its detailed route included, and
-run ``release-1.2`` kept that build and read the same figures at sign-off.
-Since run ``top-signoff-8`` the
-top's router runs at 14 threads, and no top has yet been built twice from
-the same inputs at that count.
+runs ``release-1.2`` and ``release-1.3`` kept that build and read the same
+figures at sign-off. The top of run ``release-1.3``, built again from an
+empty folder, repeated run ``release-1.2`` byte for byte up to its taps
+checkpoint, the last before the changed stage. Since run ``top-signoff-8``
+the top's router runs at 14 threads, and no top has yet been built twice
+from the same inputs at that count.
 
 Building the top's views brought up two more points about
 ``write_timing_model``. It sets the SDC's derates aside, so its arcs come out

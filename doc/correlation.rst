@@ -5,7 +5,7 @@ Each level is timed before routing on estimates and after routing on its own
 extraction, and the flow repairs at every stage with a margin for what the
 next one adds. The tables below give how far the estimates stood from the
 extraction, and what each stage left against its margin, in the final runs of
-both levels, the release run ``release-1.2`` (commit 7514e1b). ``make
+both levels, the release run ``release-1.3`` (commit 89cdd1a). ``make
 check-targets`` measures the correlation and reads the stage reports. Paths
 that end at or start from an SRAM rest on its typical-only timing view,
 derated by 10%, so their figures are estimates. The top's timing of the banks
@@ -27,20 +27,20 @@ Unit R in ohm/um and C in fF/um, as extracted, with the estimate's error:
 ===== ================= ================= ================= =================
 Layer Bank R            Bank C            Top R             Top C
 ===== ================= ================= ================= =================
-M2    29.8 (-0%)        0.161 (+3%)       29.8 (+0%)        0.196 (-0%)
+M2    29.8 (-0%)        0.161 (+3%)       29.8 (+0%)        0.194 (+0%)
 M3    31.3 (-0%)        0.163 (-2%)       31.5 (+0%)        0.144 (-2%)
-M4    17.8 (+0%)        0.165 (-1%)       17.9 (+0%)        0.214 (+0%)
-M5    18.8 (+0%)        0.188 (-0%)       18.4 (+0%)        0.129 (-9%)
-M6                                        11.3 (+0%)        0.232 (-1%)
-M7                                        10.6 (-2%)        0.081 (-11%)
+M4    17.8 (+0%)        0.165 (-1%)       17.9 (+0%)        0.214 (-0%)
+M5    18.8 (+0%)        0.188 (-0%)       18.3 (+1%)        0.128 (-8%)
+M6                                        11.4 (-0%)        0.231 (-0%)
+M7                                        10.4 (-0%)        0.091 (-21%)
 ===== ================= ================= ================= =================
 
 ================================ ==================== ====================
 Figure                           Bank                 Top
 ================================ ==================== ====================
-routed signal nets fitted        5,209                19,182
-median net-delay error           2.2% (2,573 nets)    2.0% (2,733 nets)
-run                              ``release-1.2``      ``release-1.2``
+routed signal nets fitted        5,209                19,209
+median net-delay error           2.2% (2,573 nets)    2.1% (2,666 nets)
+run                              ``release-1.3``      ``release-1.3``
 ================================ ==================== ====================
 
 The bank's layers took the fit of run ``bank-signoff-3``'s extraction, where
@@ -83,11 +83,17 @@ two layers by more than a fit to one route can follow, their estimates
 were set to the values nearest in ratio to the extremes of their fits
 (2 / (1/Cmin + 1/Cmax), commit 31ce072): 0.1172 for M5 and 0.0719 for M7.
 Run ``release-1.2`` read M5 at 0.1293 (0.1246 to 0.1337), 9% above its
-estimate, and M7 at 0.0811 (0.0716 to 0.0896), 11% above it, so M7 misses
-by a point and the item stays open. The other ten figures are within 2%. The
+estimate, and M7 at 0.0811 (0.0716 to 0.0896), 11% above it. Run
+``release-1.3``, whose tree and placement equal run ``release-1.2``'s and
+whose routes differ only through the global-route stage's repair, read M5
+at 0.1280 (0.1236 to 0.1332), 8% above its estimate, and M7 at 0.0907
+(0.0821 to 0.0997) on 15,064 um of wire, 21% above it, the highest of its
+fits since run ``top-signoff-1``. M7 misses and the item stays open, with
+-11% (runs ``release-1.0`` and ``release-1.2``) as its best figure. The
+other ten figures are within 2%. The
 bank's widest interval is M2's capacitance, 0.1576 to 0.1690 fF/um about
 0.1631 (run ``bank-signoff-8``; 0.1556 to 0.1663 about 0.1611 in runs
-``release-1.0`` to ``release-1.2``). The median net-delay error, which weighs
+``release-1.0`` to ``release-1.3``). The median net-delay error, which weighs
 each layer by its use, passes.
 
 Stage margins
@@ -102,7 +108,7 @@ at the top before the tree's repair and -442.0 ps at the top's global route
 with the taps set, and 0 at every other stage. Setup TNS at FF is 0 at every
 stage.
 
-Bank, run ``release-1.2`` (the same figures as runs ``release-1.0`` and ``release-1.1``):
+Bank, run ``release-1.3`` (the same figures as runs ``release-1.0`` to ``release-1.2``):
 
 ================================== ======== ========== ========== ========== ========== ========== =========
 Stage                              Margin   SS setup   SS TNS     SS hold    FF setup   FF hold    FF TNS
@@ -124,7 +130,7 @@ The row "global route, first repair" is the stage's first repair on the
 route of its changes. Its second pass steps a delay cell down and meets the
 margin.
 
-Top, run ``release-1.2``:
+Top, run ``release-1.3``:
 
 ================================== ======== ========== ========== ========== ========== ========== =========
 Stage                              Margin   SS setup   SS TNS     SS hold    FF setup   FF hold    FF TNS
@@ -134,34 +140,30 @@ tree, before repair                         +35.6 ps   0          -98.8 ps   +29
 tree, after repair                 20 / 5   +32.9 ps   0          +19.3 ps   +263.3 ps  +4.7 ps    0
 first global route, taps stage              -12.4 ps   -21.0 ps   +10.5 ps   +293.4 ps  -3.0 ps    -9.2 ps
 global route, taps set                      -164.6 ps  -8,035 ps  -52.8 ps   +286.6 ps  -38.4 ps   -7,681 ps
-global route, after repair         10 / 5   -67.6 ps   -713.1 ps  +20.8 ps   +281.3 ps  +3.5 ps    0
-routing stage's global route                -65.5 ps   -688.7 ps  +19.1 ps   +280.2 ps  +3.3 ps    0
-routed and extracted, before ECO            -13.6 ps   -38.7 ps   +17.7 ps   +307.7 ps  -2.1 ps    -2.1 ps
-first ECO round, own view          25 / 15  +25.1 ps   0          +37.2 ps   +295.2 ps  +15.0 ps   0
-first ECO round, extracted                  +28.0 ps   0          +29.2 ps   +306.1 ps  +8.3 ps    0
-final, extracted                   0 / 0    +28.0 ps   0          +29.2 ps   +301.7 ps  +8.3 ps    0
+global route, after repair         10 / 5   +12.3 ps   0          +20.2 ps   +294.0 ps  +4.0 ps    0
+routing stage's global route                +10.4 ps   0          +19.9 ps   +295.0 ps  +3.9 ps    0
+routed and extracted, before ECO            -7.0 ps    -7.0 ps    +15.8 ps   +305.8 ps  -0.1 ps    -0.1 ps
+first ECO round, own view          25 / 15  +26.3 ps   0          +34.1 ps   +308.0 ps  +15.0 ps   0
+first ECO round, extracted                  +29.0 ps   0          +24.5 ps   +299.8 ps  +7.7 ps    0
+final, extracted                   0 / 0    +29.0 ps   0          +24.5 ps   +304.2 ps  +7.7 ps    0
 ================================== ======== ========== ========== ========== ========== ========== =========
 
 The margin column gives setup and hold. Extracted setup came within 4.5 ps
-of global route's at the bank, against 30. At the top it stands 95.6 ps
-above it, and the global route missed its 10 ps setup margin at -67.6 ps.
-The stage's hold repair put an ``HB4xp67`` at the root of the ``wr_valid``
-fan-out (145.7 ps at SS), and its setup margin did not hold the enable
-checks of the write buffer's four clock gates behind it, which went from
-above -52.4 ps to -56.7 ps on the stock route. The global-route estimate of
-that buffer's net is also about twice its extraction (8.5 fF of load
-against 4.3 fF of wire), so the routed database read -13.6 ps before the ECO,
-and the first round met every limit at +28.0 ps. The second and third rounds
-kept the database. A trial of the stage with a second setup repair after
-the hold repair read +9.0 ps at global route (run ``release-1.2``'s record),
-and is the first change for the next run of the top. Every other stage of
-both levels meets its setup margin.
+of global route's at the bank and within 16.7 ps at the top, against 30.
+The top's global-route stage repairs on its stock route to 10 ps above its
+margin, and repairs setup again after each hold repair that leaves it under
+that target (``flow/kvms/README.rst``): its hold repair twice put a delay
+cell behind ``wr_valid`` and left the enable checks of the write buffer's
+clock gates at -56.7 and -51.2 ps on the stock route, and each following
+setup repair brought the stage back to +20.2 ps. The route by resistance
+after the repair read +12.3 ps. Every stage of both levels meets its setup
+margin.
 
 The ECO's own view rests on the extraction for every net that it leaves
 alone and on the placement estimate for every net that it changes, and each
 round routes every net again. At the bank the rounds' extractions came
-within 16.7 and 0.9 ps of their own views (runs ``release-1.0`` to ``release-1.2``; 21.6 and
+within 16.7 and 0.9 ps of their own views (runs ``release-1.0`` to ``release-1.3``; 21.6 and
 0.9 ps in run ``bank-signoff-8``). At the top the first round's extraction
-came within 2.9 ps of its own view (run ``release-1.2``; 58.0 and 16.7 ps
-in run ``release-1.1``, 5.9 ps in run ``release-1.0``, 7.0 ps in run
+came within 2.7 ps of its own view (run ``release-1.3``; 2.9 ps in run
+``release-1.2``, 58.0 and 16.7 ps in run ``release-1.1``, 5.9 ps in run ``release-1.0``, 7.0 ps in run
 ``top-signoff-9`` and 31.2 ps in run ``top-signoff-8``).

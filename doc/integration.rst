@@ -11,18 +11,16 @@ document. These notes give what the chip needs to place, feed, clock and time
 the block.
 
 The block is not signed off. The figures here are those of the release
-run ``release-1.2`` (commit 7514e1b) unless a run is named. The bank gives
+run ``release-1.3`` (commit 89cdd1a) unless a run is named. The bank gives
 SIGNOFF PASS (setup +8.8 ps at SS, hold +11.2 ps at FF). The top gives
-SIGNOFF OPEN with 28 checks passed in its ``--record`` run: setup +28.0 ps
-at SS, hold +8.3 ps at FF, no pin over a slew limit, and every port
-register within 29.1 ps of their mean. Its one open item is the sign-off command's IR figure, a tool
+SIGNOFF OPEN with 28 checks passed in its ``--record`` run: setup +29.0 ps
+at SS, hold +7.7 ps at FF, no pin over a slew limit, and every port
+register within 35.5 ps of their mean. Its one open item is the sign-off command's IR figure, a tool
 item (see Power), which the release bars do not allow. ``make flat-timing``
 passes in both modes on that top (setup +8.8 ps at SS in func, on a path
-inside a bank). Three of our own checks are open, none of them on the
-delivered database's timing: the top's global-route stage missed its setup
-margin and stood 95.6 ps from the extraction, against 30, and its layer
-estimate of capacitance stands 11% below the extraction on M7, against the
-specification's 10%. The views below
+inside a bank). One of our own checks is open, not on the delivered
+database's timing: the top's layer estimate of capacitance stands 21%
+below the extraction on M7, against the specification's 10%. The views below
 are built from whatever database the flow holds, so they change when the
 top is rebuilt.
 
@@ -30,7 +28,7 @@ Outline
 -------
 
 The outline was fixed at RTL freeze. The figures are those of the floorplan
-in run ``top-place``, and the die area is sign-off's in run ``release-1.2``,
+in run ``top-place``, and the die area is sign-off's in run ``release-1.3``,
 where ``make check-targets`` also measured the channels again.
 
 ============================== ============================================
@@ -53,7 +51,7 @@ Pins
 ``flow/pin_order.txt`` lists all 2,451 signal pins with their edge, in order.
 It is written by ``flow/kvms/pin_order.py`` and the floorplan places the pins
 from it and checks the order against the netlist, and ``make check-targets``
-found all 2,406 south pins in that order in run ``release-1.2``. The chip
+found all 2,406 south pins in that order in run ``release-1.3``. The chip
 must wire the cluster in the same order, because the order cannot change
 without a new floorplan.
 
@@ -89,12 +87,13 @@ Both clocks enter the clock mux at the west end of the strip, and the same tree
 then reaches every register and every bank's ``clk`` pin. The chip sees one
 clock pin per mode and no crossing between the two clocks. The tree inside the
 block holds the port registers within 5% of the period of their mean arrival
-at SS (29.1 ps in run ``release-1.2``, against 58.8 ps, and
+at SS (35.5 ps in run ``release-1.3``, against 58.8 ps, on the
+late-clocked ``credits_home``, and
 sign-off's clocks check passes), so the chip balances its cluster's clock
 against that mean. The credit register ``credits_home`` is clocked late on
 purpose, one delay stage behind its leaf, and stood 34.5 ps after the mean
 after the tree in run ``top-signoff-8``, whose tree runs ``top-signoff-9``
-and ``release-1.0`` repeated (runs ``release-1.1`` and ``release-1.2``
+and ``release-1.0`` repeated (runs ``release-1.1`` to ``release-1.3``
 build the tree from the same scripts and were not read for this figure). Sign-off read the block's clock latency as
 845.2 ps in run ``top-signoff-5``, the last record that gives it. The
 Liberty gives the insertion of the delivered database, since every timing arc
@@ -116,12 +115,12 @@ synchronizer.
 ========= ======================================== ======================================
 Chains    Registers                                Length
 ========= ======================================== ======================================
-0 to 15   bank ``k`` holds chains 2k and 2k + 1    1,206 or 1,207 (``release-1.2``)
-16 to 19  top                                      1,431 each (``release-1.2``)
+0 to 15   bank ``k`` holds chains 2k and 2k + 1    1,206 or 1,207 (``release-1.3``)
+16 to 19  top                                      1,431 each (``release-1.3``)
 ========= ======================================== ======================================
 
 A full load takes 1,431 shifts, about 14.3 us at ``scan_clk``. The shift
-simulation passes on the routed top of run ``release-1.2`` through all 20
+simulation passes on the routed top of run ``release-1.3`` through all 20
 chains in 1,495 shift cycles (``make checks``), with the chain lengths of
 the table and no register off a chain. The kit's scan flop has
 only an inverted output, so a chain can invert what it shifts. The chain order
@@ -145,21 +144,21 @@ bumps as ideal sources, so the chip's drop above M9 comes on top of them.
 ========= ======= =========================================== ========================
 Level     Budget  Measured                                    Run
 ========= ======= =========================================== ========================
-bank      0.75%   0.264% (1.85 mV)                            ``release-1.2``
-top       2.25%   1.455% on VDD, 1.347% on VSS at the banks'  ``release-1.2``
-                  pins, 0.850% at the top's own cells
+bank      0.75%   0.264% (1.85 mV)                            ``release-1.3``
+top       2.25%   1.455% on VDD, 1.347% on VSS at the banks'  ``release-1.3``
+                  pins, 0.848% at the top's own cells
                   (``make check-ir-top``)
 ========= ======= =========================================== ========================
 
 The sign-off command reads 7.3527% on VDD (51.5 mV at ``u_bank7``) and
-6.7901% on VSS at the top (run ``release-1.2``), and about the same in every
+6.7901% on VSS at the top (run ``release-1.3``), and about the same in every
 run since ``top-signoff-1``, because it adds each bank's power at a
 single node of its 256 VDD pin shapes. We take that as the command's model
 rather than the grid's and keep it open as a tool item. Our own check spreads
 each bank's current over its pins instead.
 
 The block draws 494.7 mW on the sustained workload. Each bank draws 59.6
-mW, 56.6 mW of it in its SRAMs (run ``release-1.2``). These are estimates, because nine tenths of the
+mW, 56.6 mW of it in its SRAMs (run ``release-1.3``). These are estimates, because nine tenths of the
 power is in the SRAMs, whose power comes with their typical-only view.
 
 Port budgets
@@ -240,7 +239,7 @@ Liberty keeps a setup arc on ``kv_rst_n``, which is only the model's reading of
 its ``set_max_delay`` and may be set false. Shift mode is timed on the netlist
 and SPEF with ``kvms_shift.sdc``. ``make check-abstract-top`` compares the
 Liberty at SS with the top's own timing on every port and fails beyond 5 ps.
-It passes on run ``release-1.2`` (2,751 arcs within 0.01 ps).
+It passes on run ``release-1.3`` (2,751 arcs within 0.01 ps).
 
 The SRAMs inside the banks have a typical view only, which every corner
 derates by 10%. Timing figures that pass through them are estimates.

@@ -481,13 +481,13 @@ Balanced to the taps alone, the top's registers sat after the banks' on
 average, and the write data into ``u_bank7`` missed setup by 26.0 ps while the
 returns out of the banks kept 74 ps (run ``top-signoff-4``).
 
-As built in the release run ``release-1.2``, the top has 5,728 registers,
-every port register is within 29.1 ps of the port registers' mean at SS
-(sign-off's port skew), and the banks' ``clk`` pins are reached ahead of
+As built in the release run ``release-1.3``, the top has 5,728 registers,
+every port register is within 35.5 ps of the port registers' mean at SS
+(sign-off's port skew, on the late-clocked ``credits_home``), and the banks' ``clk`` pins are reached ahead of
 the top's registers by the bank's own insertion (240.8 ps at SS in its
-view). The top's registers are clocked 660.9 to 725.6 ps after the
-``kv_clk`` port at SS, and the eight taps' means lie within 10.7 ps of the
-port registers' mean (the flow's final clock report).
+view). The top's registers are clocked 680.7 to 747.5 ps after the
+``kv_clk`` port at SS, and the eight taps' means lie within 13.7 ps of the
+registers' mean (the flow's final clock report).
 
 Floorplan
 ---------

@@ -38,6 +38,8 @@ release-1.1      kvms_bank release, PASS            +8.8 ps   0         +11.2 ps
 release-1.1      kvms      release, OPEN (ir tool)  +10.2 ps  0         +12.9 ps 0         0 judged  187,096        ecba6a0
 release-1.2      kvms_bank release, PASS            +8.8 ps   0         +11.2 ps 0         0 judged  16,595         7514e1b
 release-1.2      kvms      release, OPEN (ir tool)  +28.0 ps  0         +8.3 ps  0         0 judged  187,096        7514e1b
+release-1.3      kvms_bank release, PASS            +8.8 ps   0         +11.2 ps 0         0 judged  16,595         89cdd1a
+release-1.3      kvms      release, OPEN (ir tool)  +29.0 ps  0         +7.7 ps  0         0 judged  187,096        89cdd1a
 ================ ========= ======================== ========= ========= ======== ========= ========= ============== =======
 
 Records: ``trial-synthesis.rst``, ``top-place.rst``, ``bank-route.rst``,
@@ -51,11 +53,13 @@ stage; not signed off, lost with its machine), ``bank-signoff-8.rst``,
 ``top-signoff-8.rst``, ``top-signoff-9.rst``, ``release-1.0.rst`` (the
 release run of ``make signoff`` from a clean checkout, both levels) and
 ``release-1.1.rst`` (the release run of the R4 change, both levels from an
-empty build folder) and ``release-1.2.rst`` (the release run of the second
-R4 change, the top built again).
+empty build folder), ``release-1.2.rst`` (the release run of the second
+R4 change, the top built again) and ``release-1.3.rst`` (the release run of
+the top's new global-route repair, the top built again).
 ``bank-place`` is the placement stage of ``bank-route`` (its record gives the
 placed figures). Pictures: ``kvms_bank_placed.png``, ``kvms_bank_routed.png``,
 ``kvms_placed.png``, ``kvms_congestion.png``, ``kvms_routed.png`` and
 ``kvms_routed_strip.png`` (the strip at the arbiter, 60 by 16.8 um), the
-top's of run ``release-1.2`` and the bank's of its build in run
-``release-1.1``, which run ``release-1.2`` kept.
+top's of run ``release-1.3`` (its placed picture equal to run
+``release-1.2``'s) and the bank's of its build in run ``release-1.1``, which
+runs ``release-1.2`` and ``release-1.3`` kept.

@@ -11,7 +11,7 @@ shared logic in a strip under 2,406 south-edge pins.
 
 ![kvms placed: eight banks along the north, the top logic in the south strip](runs/kvms_placed.png)
 
-*kvms after placement (run `release-1.2`): the eight banks along the north edge, the top's units coloured in the south strip, the bank request registers held at the arbiter (grey).*
+*kvms after placement (runs `release-1.2` and `release-1.3`, whose placements are the same): the eight banks along the north edge, the top's units coloured in the south strip, the bank request registers held at the arbiter (grey).*
 
 The specification is in [doc/plan.rst](doc/plan.rst) (design, floorplan,
 clocking, sizes and budgets), [doc/interface.rst](doc/interface.rst) (ports,
@@ -22,43 +22,47 @@ in [runs/](runs/runs.rst).
 ## Status
 
 The design is **not signed off**: its top gives SIGNOFF OPEN with one open
-item, which lies in the sign-off command, and three own checks of the top
-fail. The figures below come from the release run `release-1.2` of commit
-7514e1b ([runs/release-1.2.rst](runs/release-1.2.rst)). The top was built
+item, which lies in the sign-off command, and one own check of the top
+fails. The figures below come from the release run `release-1.3` of commit
+89cdd1a ([runs/release-1.3.rst](runs/release-1.3.rst)). The top was built
 again from synthesis, and the bank's build, whose inputs have not changed
 since run `release-1.1`, was kept and signed off again.
 
 - `kvms_bank`: **SIGNOFF PASS**, 29 checks passed: setup +8.8 ps at SS,
   hold +11.2 ps at FF.
 - `kvms`: **SIGNOFF OPEN**, 28 checks passed (its `--record` run): setup
-  +28.0 ps at SS, hold +8.3 ps at FF, no pin over a slew limit, every port
-  register within 29.1 ps of their mean. The one open item is ir, a `tool:`
+  +29.0 ps at SS, hold +7.7 ps at FF, no pin over a slew limit, every port
+  register within 35.5 ps of their mean. The one open item is ir, a `tool:`
   row (below). Flat timing of both levels passes in both modes, and the
-  bank's abstract is within 2 ps of the flat bank at every port.
+  bank's abstract is within 2 ps of the flat bank at every port. Every stage
+  of both levels meets its setup margin, and the top's extraction stands
+  16.7 ps from its global route (within 30).
 
-Open, each in `signoff/pending` with its best figure and cause:
+Open, each in `signoff/pending` with its best figure and cause, except the
+last:
 
 - ir at the top as the command models a hardened block: 7.35% on VDD at one
   node of `u_bank7` against 2.25%. The command adds each bank's current at
   one node of its pins; our own check, which spreads it over the pins,
   stands in and passes at 1.455% (below).
-- the top's stage margin at global route and its extracted WNS against
-  global route, own checks: the global-route stage read -67.6 ps after
-  repair, against a margin of 10 ps, and 95.6 ps from the extraction
-  (+28.0 ps), against 30. Its hold repair put an `HB4xp67` at the root of
-  the `wr_valid` fan-out, which its setup margin allowed although it made
-  the enable checks of the write buffer's clock gates fail. The routed
-  database read -13.6 ps before ECO and +28.0 ps after it. A trial of the
-  stage with a second setup repair after the hold repair read +9.0 ps, but
-  it has not been routed, so the flow does not hold it yet.
 - layer RC correlation of the top, an own check: M7's estimated capacitance
-  stands 11% below its extraction (0.0719 against 0.0811 fF/um), against
-  10%. M5 reads -9% and the other ten figures are within 2%, and the median
-  net-delay error passes at 2.0%. M5 and M7 carry 5.6% and 1.5% of the top's
-  signal wire, and their fits move with each route by more than 10% (M7:
-  0.0675, 0.0760, 0.0769 and 0.0811 fF/um in runs `top-signoff-9`,
-  `release-1.0`, `release-1.1` and `release-1.2`), so their estimates are
-  now the values nearest in ratio to all their fits, not a fit to one route.
+  stands 21% below its extraction (0.0719 against 0.0907 fF/um), against
+  10%; the best figure reached is -11% (runs `release-1.0` and
+  `release-1.2`). M5 reads -8% and the other ten figures are within 2%, and
+  the median net-delay error passes at 2.1%. M5 and M7 carry 5.6% and 1.5%
+  of the top's signal wire, and their fits move with each route by more
+  than 10% (M7: 0.068, 0.076, 0.077, 0.081 and 0.091 fF/um in runs
+  `top-signoff-9` and `release-1.0` to `release-1.3`), so their estimates
+  are the values nearest in ratio to the extremes of their fits up to run
+  `release-1.1`, not a fit to one route. A new estimate would start the top's build again from its
+  floorplan.
+- the bank's tree and ECO stages do not repair setup again after hold
+  repair, as the top's stages and the bank's global-route stage do (see
+  `flow/README.rst`). In the bank's build its hold repairs left setup at
+  +30.8 ps at the tree (margin 20 ps) and +10.2 and +9.3 ps in the ECO
+  rounds (whose setup repair aims at 5 ps), so no stage missed its margin;
+  the guard was not added there, since it would rebuild the bank from its
+  tree and the top after it.
 
 The RTL was frozen at commit 116d285 and changed three times since, each
 time in top-level units only, for findings of the design review shown by
@@ -70,37 +74,37 @@ hang the link; see the plan's section on RTL freeze and outline).
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Line rate, sustained workload (7 entries) | at least 95% | 98.94% | `release-1.2` | 7514e1b |
-| First line after descriptor | at most 16 cycles | 15 | `release-1.2` | 7514e1b |
-| kv_clk 850 MHz setup at SS, bank | met | +8.8 ps | `release-1.2` | 7514e1b |
-| Hold at SS, TT and FF, bank | met | +28.1 ps (SS), +19.3 ps (TT), +11.2 ps (FF) | `release-1.2` | 7514e1b |
-| kv_clk setup at SS, top | met | +28.0 ps (flat timing +8.8 ps, the bank's own path inside the top) | `release-1.2` | 7514e1b |
-| Hold at SS, TT and FF, top | met | +29.2 ps (SS), +18.4 ps (TT), +8.3 ps (FF) | `release-1.2` | 7514e1b |
-| Placed setup WNS at SS | no worse than -59 ps | bank +25.8 ps, top +65.5 ps | `release-1.2` | 7514e1b |
-| scan_clk 100 MHz, shift | met | bank +8.83 ns, top +5.45 ns; flat timing, shift +5.45 ns | `release-1.2` | 7514e1b |
-| Partition utilization | 54% starting | 53.6% at floorplan, 57.1% routed | `release-1.2` (make check-targets) | 7514e1b |
-| Top channels | at most 12 um | 8.064 um | `release-1.2` (make check-targets) | 7514e1b |
-| Outline | 2:1, fixed at RTL freeze | 611.712 x 305.856 um, 187,095.8 um² (goals pass); bank 67.392 x 246.24 um | `release-1.2` | 7514e1b |
-| South-edge pins in the written order | about 2,400 | 2,406 of 2,406 in order | `release-1.2` (make check-targets) | 7514e1b |
-| Layers | bank M1-M5, top M1-M7, M8/M9 power | bank wires M2-M5 only, top M2-M7 | `release-1.2` | 7514e1b |
-| SLVT share | at most 25% | 0% | `release-1.2` (make check-targets) | 7514e1b |
-| Static IR drop | bank 0.75%, top 2.25% | bank 0.264%; top 7.35% at each bank's one current node (tool item), 1.455% (VDD) and 1.347% (VSS) with each bank's current spread, top cells 0.850% (make check-ir-top) | `release-1.2` | 7514e1b |
-| Port-register skew | within 5% of the period (58.8 ps) | bank 18.5 ps, top 29.1 ps; sign-off's clocks check passes | `release-1.2` | 7514e1b |
-| Layer RC correlation | 5% median, 10% per layer | median bank 2.2%, top 2.0%; bank's layers within 3%; top's within 2% except M5 C -9% and M7 C -11% (open) | `release-1.2` (make check-targets) | 7514e1b |
-| Stage margins | extracted within 30 ps of global route | bank: tree +30.8 ps (20), global route +12.9 ps (10), 4.5 ps apart, met; top: tree +32.9 ps, met; global route -67.6 ps and 95.6 ps from the extraction, not met (open) | `release-1.2` (make check-targets) | 7514e1b |
-| Coverage | 90% lines and branches | bank 100% and 100%, top 100% and 100% | `release-1.2` | 7514e1b |
-| Mutants | 85% and 70% | bank 93.3% and 95%, top 100% and 100% | `release-1.2` | 7514e1b |
-| Scan shift through every chain (own check) | every chain | 20 of 20 chains on the routed top, 0 flops off a chain | make checks, `release-1.2` | 7514e1b |
-| No control output unknown after reset (own check) | none | 0 in 9 windows | make checks, `release-1.2` | 7514e1b |
-| Flat timing of both levels (own check) | met | func: setup +8.8 ps (SS), hold +29.2 ps (SS), +8.3 ps (FF); shift: setup +5.45 ns, hold +30.3 ps (SS), +8.3 ps (FF) | make flat-timing, `release-1.2` | 7514e1b |
-| Bank abstract against the flat bank (own check) | within 2 ps | every output within 0.0 ps, inputs within 1.8 ps | make check-abstract, `release-1.2` | 7514e1b |
-| Top's Liberty against its own timing (own check) | within 5 ps | 2,751 arcs within 0.01 ps at SS | make views, `release-1.2` | 7514e1b |
-| Cells | about 177,000 placed | 195,887 routed (bank 20,430, top 32,447) | `release-1.2` (make check-targets) | 7514e1b |
+| Line rate, sustained workload (7 entries) | at least 95% | 98.94% | `release-1.3` | 89cdd1a |
+| First line after descriptor | at most 16 cycles | 15 | `release-1.3` | 89cdd1a |
+| kv_clk 850 MHz setup at SS, bank | met | +8.8 ps | `release-1.3` | 89cdd1a |
+| Hold at SS, TT and FF, bank | met | +28.1 ps (SS), +19.3 ps (TT), +11.2 ps (FF) | `release-1.3` | 89cdd1a |
+| kv_clk setup at SS, top | met | +29.0 ps (flat timing +8.8 ps, the bank's own path inside the top) | `release-1.3` | 89cdd1a |
+| Hold at SS, TT and FF, top | met | +24.5 ps (SS), +15.5 ps (TT), +7.7 ps (FF) | `release-1.3` | 89cdd1a |
+| Placed setup WNS at SS | no worse than -59 ps | bank +25.8 ps, top +65.5 ps | `release-1.3` | 89cdd1a |
+| scan_clk 100 MHz, shift | met | bank +8.83 ns, top +5.45 ns; flat timing, shift +5.45 ns | `release-1.3` | 89cdd1a |
+| Partition utilization | 54% starting | 53.6% at floorplan, 57.1% routed | `release-1.3` (make check-targets) | 89cdd1a |
+| Top channels | at most 12 um | 8.064 um | `release-1.3` (make check-targets) | 89cdd1a |
+| Outline | 2:1, fixed at RTL freeze | 611.712 x 305.856 um, 187,095.8 um² (goals pass); bank 67.392 x 246.24 um | `release-1.3` | 89cdd1a |
+| South-edge pins in the written order | about 2,400 | 2,406 of 2,406 in order | `release-1.3` (make check-targets) | 89cdd1a |
+| Layers | bank M1-M5, top M1-M7, M8/M9 power | bank wires M2-M5 only, top M2-M7 | `release-1.3` | 89cdd1a |
+| SLVT share | at most 25% | 0% | `release-1.3` (make check-targets) | 89cdd1a |
+| Static IR drop | bank 0.75%, top 2.25% | bank 0.264%; top 7.35% at each bank's one current node (tool item), 1.455% (VDD) and 1.347% (VSS) with each bank's current spread, top cells 0.848% (make check-ir-top) | `release-1.3` | 89cdd1a |
+| Port-register skew | within 5% of the period (58.8 ps) | bank 18.5 ps, top 35.5 ps; sign-off's clocks check passes | `release-1.3` | 89cdd1a |
+| Layer RC correlation | 5% median, 10% per layer | median bank 2.2%, top 2.1%; bank's layers within 3%; top's within 2% except M5 C -8% and M7 C -21% (open; best -11%, `release-1.0` and `release-1.2`) | `release-1.3` (make check-targets) | 89cdd1a |
+| Stage margins | extracted within 30 ps of global route | bank: tree +30.8 ps (20), global route +12.9 ps (10), 4.5 ps apart, met; top: tree +32.9 ps (20), global route +12.3 ps (10), 16.7 ps apart, met | `release-1.3` (make check-targets) | 89cdd1a |
+| Coverage | 90% lines and branches | bank 100% and 100%, top 100% and 100% | `release-1.3` | 89cdd1a |
+| Mutants | 85% and 70% | bank 93.3% and 95%, top 100% and 100% | `release-1.3` | 89cdd1a |
+| Scan shift through every chain (own check) | every chain | 20 of 20 chains on the routed top, 0 flops off a chain | make checks, `release-1.3` | 89cdd1a |
+| No control output unknown after reset (own check) | none | 0 in 9 windows | make checks, `release-1.3` | 89cdd1a |
+| Flat timing of both levels (own check) | met | func: setup +8.8 ps (SS), hold +24.5 ps (SS), +7.7 ps (FF); shift: setup +5.45 ns, hold +24.5 ps (SS), +7.7 ps (FF) | make flat-timing, `release-1.3` | 89cdd1a |
+| Bank abstract against the flat bank (own check) | within 2 ps | every output within 0.0 ps, inputs within 1.8 ps | make check-abstract, `release-1.3` | 89cdd1a |
+| Top's Liberty against its own timing (own check) | within 5 ps | 2,751 arcs within 0.01 ps at SS | make views, `release-1.3` | 89cdd1a |
+| Cells | about 177,000 placed | 195,998 routed (bank 20,430, top 32,558) | `release-1.3` (make check-targets) | 89cdd1a |
 
 Figures that rest on the SRAMs' typical-only timing view (derated 10%) and
 on their estimated power are estimates. The bench's surviving mutants are
 the bank's 29, 30 and 97, which change no port of kvms (runs
-`bank-signoff-5` and `release-1.0` to `release-1.2`); its mutant 8 the command proved
+`bank-signoff-5` and `release-1.0` to `release-1.3`); its mutant 8 the command proved
 equivalent. The grant-pointer rule of the arbiter is
 stated in the interface document and checked by the bench, which killed the
 three survivors on the arbiter's pointers.
@@ -109,29 +113,31 @@ One item stays open against the sign-off command itself. Its ir check adds
 each bank's power at a single node of the bank's 256 VDD pin shapes, so the
 top's figure is the drop of 85 mA through one via stack. The row in
 `signoff/pending` starts with `tool:`, and every run from `top-signoff-2` to
-`release-1.2` (with signoff 1.6d) read the same figure again (7.3524% and
+`release-1.3` (with signoff 1.6d) read the same figure again (7.3524% and
 6.7899% in runs `top-signoff-8` and `-9`, 7.3527% and 6.7901% in `release-1.0`
-to `release-1.2`). Our own check
+to `release-1.3`). Our own check
 stands in for it: `make check-ir-top` (`scripts/ir_spread.py`) writes the
 top's grid from OpenROAD as a SPICE deck with the bump feed points as sources,
 spreads each bank's current evenly over the grid nodes on its M5 pins, gives
 the top's cells the power of the sign-off run's workload, and solves each rail
-with ngspice. On the routed top of run `release-1.2` it reads 1.455% on
-VDD and 1.347% on VSS at the banks' pins and 0.850% at the top's own cells,
+with ngspice. On the routed top of run `release-1.3` it reads 1.455% on
+VDD and 1.347% on VSS at the banks' pins and 0.848% at the top's own cells,
 against 2.25%, and passes. Its failing input (`make check-ir-top-fail`, every bank at
 ten times its power) fails on both rails.
 
 ## Release
 
-**Release 1.2** is commit 7514e1b, and its release run is `release-1.2`
-([runs/release-1.2.rst](runs/release-1.2.rst)): the top built again from
-synthesis, the bank's build of run `release-1.1` kept (its inputs are
-unchanged), the sign-off runs of both levels, the own checks of `make
-signoff` and `make views`. Every figure in the table above is that run's.
-Against release 1.1 (commit ecba6a0, run `release-1.1`) it changes the RTL
-of the descriptor link (commit e4365b9), the interface specification and the
-top's M5 and M7 capacitance estimates (commit 31ce072). The design is
-released **not signed off**, with the open items above:
+**Release 1.3** is commit 89cdd1a, and its release run is `release-1.3`
+([runs/release-1.3.rst](runs/release-1.3.rst)): the top built again from
+synthesis with its folder emptied, the bank's build of run `release-1.1`
+kept (its inputs are unchanged), the sign-off runs of both levels, the own
+checks of `make signoff` and `make views`. Every figure in the table above
+is that run's. Against release 1.2 (commit 7514e1b, run `release-1.2`) it
+changes only the top's global-route stage (commits e6051a6 and 89cdd1a):
+its repair aims 10 ps above the stage's margin, and setup is repaired again
+whenever a hold repair leaves it under that target. The design and every
+margin, limit, constraint and timing exception are release 1.2's. The
+design is released **not signed off**, with the open items above:
 
 | Level | sign-off run | `signoff run --release` |
 |---|---|---|
@@ -140,10 +146,9 @@ released **not signed off**, with the open items above:
 
 The top was signed off with `--record` and then `--release` (each with its
 own `--out`) in place of `make signoff`'s plain run. Of the own checks only
-`check-targets` fails, on the top's stage margin at global route, its
-extracted WNS against global route and its layer RC at M7. `make views` built every hand-off view of both levels, and the top's Liberty at SS agrees with its own timing within 0.01 ps on all 2,751 port arcs (`check-abstract-top`). No ECO
-script or metal-change patch was written for this release: the RTL change
-went through a new run of the top.
+`check-targets` fails, on the top's layer RC at M7. `make views` built every hand-off view of both levels, and the top's Liberty at SS agrees with its own timing within 0.01 ps on all 2,751 port arcs (`check-abstract-top`). No ECO
+script or metal-change patch was written for this release or is kept in
+the tree: the flow change went through a new run of the top.
 
 ## Tools
 

@@ -64,4 +64,4 @@ signoff-runs:
 
 signoff-checks: checks checks-fail flat-timing flat-timing-fail check-floorplan check-floorplan-fail \
 	check-ir-top check-ir-top-fail check-abstract check-abstract-fail \
-	check-targets check-targets-fail check-targets-rc-fail layer-fit-interval
+	check-targets check-targets-fail check-targets-rc-fail layer-fit-interval test-access-point-nets

@@ -2,7 +2,9 @@
 # round's route, pins still over their slew or load limits get a buffer
 # beside their net's driver, and setup and hold are repaired where they
 # miss; only the nets that this round changes lose their wires and are
-# routed again, so that every other net keeps the route that was extracted.
+# routed again, so that every other net keeps the route that was extracted
+# (save where the router stops on a pin without access point: see the route
+# at the end).
 #
 # The two rounds before (eco.tcl) route every net again, and their new
 # routes' extractions stood 26.6 ps (first round of run top-signoff-7) to
@@ -223,20 +225,64 @@ global_connect
 check_placement
 
 # The detailed router routes the unrouted nets and mends the markers
-# around them, ripping up and rerouting neighbours where it must.
-# The detailed router runs alone on the machine, on 14 of its 15 cores; the
-# stage's other steps keep the level's 8 threads (up to run top-signoff-7 the
-# router ran at 8). At a fixed count its result still varied between runs:
-# the bank's extraction read -13.6 and -12.5 ps after the same global route
-# (runs bank-signoff-7 and bank-signoff-8).
-set_thread_count 14
-file delete $reports/${eco_name}_drc.rpt
-detailed_route -output_drc $reports/${eco_name}_drc.rpt -drc_report_iter_step 5 -droute_end_iter $route_iterations -verbose 1
+# around them, ripping up and rerouting neighbours where it must. It runs in
+# sessions of its own (eco_route.tcl) on the database written here, so that a
+# route that stops can start again from the same placement and guides.
+#
+# With only the changed nets unrouted, the router can stop with DRT-1231 (a
+# pin without access point) on a pin of a net that keeps its wires. The nets
+# on every pin of the named pins' cells then lose their wires too, and the
+# route starts again, up to route_attempts_named attempts in all; after that,
+# every signal and clock net loses its wires and is routed again on its
+# guides, as in the rounds before. A stop of any other kind, or one that names
+# no pin, ends the stage.
+set route_attempts_named 3
+set route_script [file join [file dirname [info script]] eco_route.tcl]
+set unrouted_db $::env(OUT).unrouted.odb
+write_db $unrouted_db
+set logs [file join [file dirname $::env(OUT)] logs]
+file mkdir $logs
+
+source [file join [file dirname [info script]] access_point_nets.tcl]
+
+set extra {}
+for {set attempt 1} {1} {incr attempt} {
+  set list_file $::env(OUT).unroute_$attempt.txt
+  set handle [open $list_file w]
+  puts $handle [join $extra "\n"]
+  close $handle
+  set log $logs/${eco_name}_route_$attempt.log
+  puts "$eco_name: detailed route, attempt $attempt, [expr {$extra eq "all" ? "every net" : "[llength $extra] more nets"}] unrouted (log $log)"
+  set failed [catch {
+    exec env IN=$unrouted_db OUT=$::env(OUT) ECO_UNROUTE=$list_file ECO_DRC=$reports/${eco_name}_drc.rpt \
+      openroad -no_splash -exit -no_init $route_script >& $log
+  } message]
+  file delete $list_file
+  if {!$failed} {
+    break
+  }
+  set named [access_point_nets $log]
+  if {$extra eq "all" || [llength $named] == 0} {
+    error "$eco_name: the detailed route of attempt $attempt stopped ($message), see $log"
+  }
+  set new {}
+  foreach name $named {
+    if {$name ni $extra} {
+      lappend new $name
+    }
+  }
+  puts "$eco_name: attempt $attempt stopped with DRT-1231; [llength $new] more nets on the named pins' cells lose their wires"
+  if {$attempt >= $route_attempts_named || [llength $new] == 0} {
+    set extra all
+  } else {
+    lappend extra {*}$new
+  }
+}
+file delete $unrouted_db
 set markers 0
 if {[file exists $reports/${eco_name}_drc.rpt]} {
   set handle [open $reports/${eco_name}_drc.rpt]
   set markers [regexp -all -line {^\s*violation type} [read $handle]]
   close $handle
 }
-puts "$eco_name: $markers router markers left"
-write_db $::env(OUT)
+puts "$eco_name: $markers router markers left after $attempt attempts"

@@ -39,7 +39,7 @@ KVMS_PLACED_SESSION := $(KVMS_SESSION) $(KVMS_BANK_PLACED_LIBS)
 KVMS_ROUTED_SESSION := $(KVMS_SESSION) $(KVMS_BANK_LIBS)
 KVMS_REPORT := $(KVMS_FLOW)/report.tcl
 
-.PHONY: kvms-floorplan kvms-scan kvms-pdn kvms-global-place kvms-scan-chains kvms-place \
+.PHONY: test-access-point-nets kvms-floorplan kvms-scan kvms-pdn kvms-global-place kvms-scan-chains kvms-place \
 	kvms-route-estimate kvms-picture kvms-cts kvms-route-global kvms-route kvms-eco kvms-final kvms-gds \
 	kvms-pictures flat-timing flat-timing-fail check-floorplan check-floorplan-fail
 
@@ -100,7 +100,7 @@ $(eval $(call kvms_stamp,route-global,$(KVMS_FLOW)/route_global.tcl $(KVMS_FLOW)
 $(eval $(call kvms_stamp,route,$(KVMS_FLOW)/route.tcl $(KVMS_REPORT) $(KVMS_ROUTED_SESSION),$(KVMS_TECH)/rc.tcl))
 $(eval $(call kvms_stamp,extract,$(KVMS_FLOW)/extract.tcl flow/common/extraction.tcl $(KVMS_SESSION) $(KVMS_BANK_LIBS),$(KVMS_TECH)/rc.tcl))
 $(eval $(call kvms_stamp,eco,$(KVMS_FLOW)/eco.tcl $(KVMS_FLOW)/clock.tcl $(KVMS_REPORT) $(KVMS_ROUTED_SESSION),$(KVMS_TECH)/rc.tcl))
-$(eval $(call kvms_stamp,eco-nets,$(KVMS_FLOW)/eco_nets.tcl $(KVMS_REPORT) $(KVMS_ROUTED_SESSION),$(KVMS_TECH)/rc.tcl))
+$(eval $(call kvms_stamp,eco-nets,$(KVMS_FLOW)/eco_nets.tcl $(KVMS_FLOW)/eco_route.tcl $(KVMS_FLOW)/access_point_nets.tcl $(KVMS_REPORT) $(KVMS_ROUTED_SESSION),$(KVMS_TECH)/rc.tcl))
 $(eval $(call kvms_stamp,final,$(KVMS_FLOW)/final.tcl flow/common/extraction.tcl $(KVMS_REPORT) $(KVMS_ROUTED_SESSION),$(KVMS_TECH)/rc.tcl))
 $(eval $(call kvms_stamp,gds,$(KVMS_FLOW)/gds.py $(KVMS_BANK_GDS) $(KVMS_BANK_VIEWS)/kvms_bank.lef $(KVMS_TECH)/tech.tcl))
 
@@ -219,6 +219,11 @@ $(KVMS_OUT)/kvms_routed_strip.png: $(KVMS_FLOW)/picture.py $(KVMS_FINAL)/kvms.gd
 	test -s $@
 
 # floorplan and scan targets of the placed bank
+# The ECO route's reading of DRT-1231 lines, on the placed top: a register's
+# line gives its nets, and a line naming no cell fails.
+test-access-point-nets: $(KVMS_OUT)/6_place.odb
+	IN=$< OUT=$(KVMS_OUT)/check/access_point_nets $(KVMS_OPENROAD) tests/flow/access_point_nets.tcl
+
 check-floorplan: $(BANK_PLACED)
 	$(CHECK_FLOORPLAN) --db $(BANK_PLACED) --settings $(BANK_SETTINGS)
 

@@ -174,6 +174,7 @@ The project needs these installed tools, used where they lie:
 | `make check-ir-top`, `make check-ir-top-fail` | the top's static IR drop with each bank's current spread over its pins, and its failing input (banks at ten times their power) |
 | `make layer-fit-interval` | a report beside `make check-targets`: each layer's fitted unit R and C with its 5th to 95th percentile over resampled nets, at both levels |
 | `make check-abstract`, `make check-abstract-fail` | the bank's Liberty abstract against the flat bank at every port, at SS and FF, and its failing input (40 ps less setup at `req_addr[0]`) |
+| `make test-access-point-nets` | on the placed top, the last ECO round's reading of the router's DRT-1231 lines (a pin without access point): a register's line gives every net of that register, and a line that names no cell fails |
 | `make views`, `make check-abstract-top-fail` | the hand-off views of both levels under `build/views` (GDS, LEF, Liberty, netlist, SPEF, SDC of each mode, databases, technology set-up and cell lists), with the top's Liberty checked against its own timing, and that check's failing inputs |
 
 `build/` holds every result. Stages are redone when the content of their inputs

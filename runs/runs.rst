@@ -40,6 +40,8 @@ release-1.2      kvms_bank release, PASS            +8.8 ps   0         +11.2 ps
 release-1.2      kvms      release, OPEN (ir tool)  +28.0 ps  0         +8.3 ps  0         0 judged  187,096        7514e1b
 release-1.3      kvms_bank release, PASS            +8.8 ps   0         +11.2 ps 0         0 judged  16,595         89cdd1a
 release-1.3      kvms      release, OPEN (ir tool)  +29.0 ps  0         +7.7 ps  0         0 judged  187,096        89cdd1a
+bank-signoff-9   kvms_bank rebuilt from empty, PASS +8.7 ps   0         +11.6 ps 0         0 judged  16,595         b41bb91
+top-signoff-10   kvms      routed, ECO 1 (stopped)  -48.0 ps  -77.7 ps  -5.0 ps  0         0 markers 187,096        b41bb91
 ================ ========= ======================== ========= ========= ======== ========= ========= ============== =======
 
 Records: ``trial-synthesis.rst``, ``top-place.rst``, ``bank-route.rst``,
@@ -55,7 +57,11 @@ release run of ``make signoff`` from a clean checkout, both levels) and
 ``release-1.1.rst`` (the release run of the R4 change, both levels from an
 empty build folder), ``release-1.2.rst`` (the release run of the second
 R4 change, the top built again) and ``release-1.3.rst`` (the release run of
-the top's new global-route repair, the top built again).
+the top's new global-route repair, the top built again) and
+``top-signoff-10.rst`` (runs ``bank-signoff-9`` and ``top-signoff-10``:
+commit b41bb91 from an empty build folder on a new machine, the bank
+signed off, the top stopped in its first ECO round; its row gives the
+routed extraction before the ECO).
 ``bank-place`` is the placement stage of ``bank-route`` (its record gives the
 placed figures). Pictures: ``kvms_bank_placed.png``, ``kvms_bank_routed.png``,
 ``kvms_placed.png``, ``kvms_congestion.png``, ``kvms_routed.png`` and

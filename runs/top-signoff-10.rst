@@ -1,0 +1,103 @@
+Runs bank-signoff-9 and top-signoff-10
+=======================================
+
+A run of ``make signoff-views`` at commit b41bb91 from an empty build
+folder on a new machine, 12:09 to 18:00 on 2026-12-25, with the bank's
+sign-off runs beside the top's flow. Commit b41bb91 changes only the route
+of the top's last ECO round (``flow/kvms/eco_nets.tcl``, with the new
+``eco_route.tcl`` and ``access_point_nets.tcl``); the design and every
+other stage, margin, limit, constraint and exception are release 1.3's.
+
+- ``bank-signoff-9``: the bank built from synthesis and signed off with the
+  installed ``signoff`` 1.6d: plain run, ``--record`` and ``--release``,
+  each ``-j 4`` with its own ``--out``. **SIGNOFF PASS** (29, 28 and 29
+  checks passed).
+- ``top-signoff-10``: the top built from synthesis through its detailed
+  route and into its first ECO round, whose detailed route was still
+  running when the run was stopped at the end of the working session. The
+  top was not signed off, the last ECO round (the one that commit b41bb91
+  changes) was not reached, and no own check of the routed top ran.
+
+The machine ran the top's stages at about half the speed of the machine
+of run ``release-1.3``: the detailed route took 56 minutes (52 for global
+and detailed route there), and the first ECO round's detailed route had
+run 30 minutes when it was stopped.
+
+Run time
+--------
+
+============================================= ============= =========
+Part                                          Clock         Minutes
+============================================= ============= =========
+bank synthesis to abstracts, GDS, pictures    12:09 - 13:38 89
+top synthesis                                 12:08 - 12:11 3
+top placement (beside the bank's route)       12:36 - 12:44 8
+top tree                                      13:38 - 13:41 3
+top taps                                      13:41 - 14:14 33
+top global route with repair                  14:14 - 15:24 70
+top route stage (global route 31, detailed    15:24 - 16:51 87
+route 56)
+top ECO round 1 (stopped in its route)        16:52 - 18:00 68
+bank ``signoff run``: plain, ``--record``,    13:48 - 14:48 60
+``--release`` (``-j 4``, beside the top)
+============================================= ============= =========
+
+The bank
+--------
+
+From the plain run (``build/signoff/kvms_bank``):
+
+=============================== =====================
+Figure                          ``kvms_bank``
+=============================== =====================
+verdict                         PASS, 29 passed
+setup at SS (func)              +8.7 ps
+hold at SS / TT / FF (func)     +26.6 / +19.0 / +11.6 ps
+setup at SS (shift)             +8.83 ns
+port registers, spread          19.1 ps (limit 58.8)
+placed cells                    20,427
+cell area                       2,686.9 um²
+wire                            191,551 um
+drc                             0 judged markers
+power (workload)                59.56 mW
+ir                              0.264%
+=============================== =====================
+
+Its stages: ECO round 1 read -12.5 ps of setup on the routed extraction
+and -10.2 ps after its repair and new route; round 2 repaired that to
++8.7 ps (hold +11.6 ps at FF, 0 router markers). Run ``release-1.1``'s
+bank, which releases 1.1 to 1.3 kept, read +8.8 ps and +11.2 ps. Its
+``--record`` run wrote figures within 0.5% of ``runs/signoff.csv``'s bank
+rows (setup 0.008749 against 0.008755 ns, hold 0.011619 against
+0.011195 ns, wire 191,551 against 191,530 um); the file was left as
+release 1.3 recorded it, since the top of that release was built on the
+kept bank.
+
+The top, stage by stage
+-----------------------
+
+=================================== ============ ============ ============ ============================
+Stage                               SS setup     SS hold      FF hold      Run ``release-1.3``
+=================================== ============ ============ ============ ============================
+placed                              +65.5 ps                               +65.5 ps
+tree, after repair                  +36.1 ps     +20.9 ps     +5.0 ps      +32.9 ps
+first global route (taps stage)     -3.2 ps      +19.5 ps     +2.4 ps      -12.4 ps
+global route, stock, taps set       -175.6 ps    -38.8 ps     -37.2 ps     -164.6 ps
+global route, after repair          +11.0 ps     +13.1 ps     -1.4 ps      +12.3 ps (margin 10)
+route stage's global route          +18.3 ps     +11.0 ps     -2.5 ps      +10.4 ps
+routed and extracted, before ECO    -48.0 ps     +7.1 ps      -5.0 ps      -7.0 ps
+round 1, own view                   +25.8 ps     +35.5 ps     +15.0 ps     +26.3 ps
+=================================== ============ ============ ============ ============================
+
+The global-route stage's log repeats run ``release-1.3``'s pattern: hold
+repair 1 took setup to -56.1 ps and the setup repair after it back to
++20.0 ps; hold repair 2 to -49.4 ps and back to +20.0 ps (hold +5.0 ps).
+The route by resistance after the repair read +11.0 ps, with 0 overflow
+and 16.73% of the derated resources used. The detailed router ended with 0
+markers after four passes and 1,018,312 um of wire. The routed
+extraction read -48.0 ps on 6 endpoints (TNS -77.7 ps), 59 ps below the
+global route's +11.0 ps; ECO round 1 inserted 157 buffers in 166 nets for
+171 slew violations, sized 6 cells for the 6 setup endpoints and inserted
+358 hold buffers for 1,223 endpoints, changed 3,110 nets and started to
+route all 31,393 again. ``make check-targets`` judges the top's
+extraction after the ECO rounds, which this run did not reach.

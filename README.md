@@ -28,6 +28,18 @@ fails. The figures below come from the release run `release-1.3` of commit
 again from synthesis, and the bank's build, whose inputs have not changed
 since run `release-1.1`, was kept and signed off again.
 
+The head of main differs from release 1.3 in the flow only, in the
+detailed route of the top's last ECO round (commit b41bb91; see
+`flow/kvms/README.rst`): where the router stops with DRT-1231 (a pin
+without access point), the round takes the wires off the nets of the named
+pins' cells as well and routes again, and at last routes every net again.
+No sign-off run of the top exists at that commit yet. Its first run, from
+an empty build folder on a new machine (runs `bank-signoff-9` and
+`top-signoff-10`, [runs/top-signoff-10.rst](runs/top-signoff-10.rst)),
+signed off the bank again (SIGNOFF PASS, setup +8.7 ps at SS, hold
++11.6 ps at FF) and was stopped in the top's first ECO round, before the
+round that the change concerns. Every figure below is release 1.3's.
+
 - `kvms_bank`: **SIGNOFF PASS**, 29 checks passed: setup +8.8 ps at SS,
   hold +11.2 ps at FF.
 - `kvms`: **SIGNOFF OPEN**, 28 checks passed (its `--record` run): setup
@@ -39,7 +51,7 @@ since run `release-1.1`, was kept and signed off again.
   16.7 ps from its global route (within 30).
 
 Open, each in `signoff/pending` with its best figure and cause, except the
-last:
+last two:
 
 - ir at the top as the command models a hardened block: 7.35% on VDD at one
   node of `u_bank7` against 2.25%. The command adds each bank's current at
@@ -63,6 +75,12 @@ last:
   rounds (whose setup repair aims at 5 ps), so no stage missed its margin;
   the guard was not added there, since it would rebuild the bank from its
   tree and the top after it.
+- the last ECO round's handling of DRT-1231 at commit b41bb91 has not yet
+  met the error: no routed top of that commit exists, and only its reading
+  of the router's lines is tested (`make test-access-point-nets`). Until a
+  run of `make signoff` at that commit ends, the only whole runs are
+  release 1.3's. `make signoff` also exits non-zero while the top's layer RC
+  item above fails, since `check-targets` is one of its checks.
 
 The RTL was frozen at commit 116d285 and changed three times since, each
 time in top-level units only, for findings of the design review shown by

@@ -2,7 +2,7 @@ Runs bank-signoff-9 and top-signoff-10
 =======================================
 
 A run of ``make signoff-views`` at commit b41bb91 from an empty build
-folder on a new machine, 12:09 to 18:00 on 2026-12-25, with the bank's
+folder on a new machine, 12:09 to 17:55 on 2026-12-25, with the bank's
 sign-off runs beside the top's flow. Commit b41bb91 changes only the route
 of the top's last ECO round (``flow/kvms/eco_nets.tcl``, with the new
 ``eco_route.tcl`` and ``access_point_nets.tcl``); the design and every
@@ -37,7 +37,7 @@ top taps                                      13:41 - 14:14 33
 top global route with repair                  14:14 - 15:24 70
 top route stage (global route 31, detailed    15:24 - 16:51 87
 route 56)
-top ECO round 1 (stopped in its route)        16:52 - 18:00 68
+top ECO round 1 (stopped in its route)        16:52 - 17:55 63
 bank ``signoff run``: plain, ``--record``,    13:48 - 14:48 60
 ``--release`` (``-j 4``, beside the top)
 ============================================= ============= =========

@@ -73,15 +73,15 @@ order along the edge, and the cluster's wiring must then follow.
 Clocks and resets
 -----------------
 
-============== ============ =========================================================
+============== ============ ====================================================================
 Port           Frequency    Use
-============== ============ =========================================================
+============== ============ ====================================================================
 ``kv_clk``     850 MHz      functional clock, 1.176 ns
 ``scan_clk``   100 MHz      scan shift clock, 10 ns, only while ``test_mode`` is 1
 ``test_mode``  static       0 in functional operation, 1 selects ``scan_clk``
 ``scan_en``    static       0 in functional operation, 1 while the chains shift
-``kv_rst_n``   none         asynchronous reset, active low, at least one cycle long
-============== ============ =========================================================
+``kv_rst_n``   none         asynchronous reset, active low, at least one ``kv_clk`` cycle long
+============== ============ ====================================================================
 
 Both clocks enter the clock mux at the west end of the strip, and the same tree
 then reaches every register and every bank's ``clk`` pin. The chip sees one

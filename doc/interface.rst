@@ -108,13 +108,15 @@ Reset and start-up
 ------------------
 
 ``kv_rst_n`` resets the whole block. It can fall and rise at any time and must
-stay low for at least one cycle. The block synchronizes both edges, so its
-registers are reset from the third ``kv_clk`` edge after the fall up to the
-fourth edge after the rise, and run again from the fifth. ``desc_ready`` and
-``wr_ready`` are low from the second edge after the fall until the clear below
-is done, so no beat is accepted at an edge at which the logic behind a port is
-being reset. A beat accepted at the first or second edge after the fall is lost
-with the rest of the block's state, and the sequencer sends it again.
+stay low for at least one cycle. In ``test_mode``, where the synchronizer is
+bypassed, ``kv_rst_n`` must be low at two or more ``scan_clk`` edges. The block
+synchronizes both edges, so its registers are reset from the third ``kv_clk``
+edge after the fall up to the fourth edge after the rise, and run again from
+the fifth. ``desc_ready`` and ``wr_ready`` are low from the second edge after
+the fall until the clear below is done, so no beat is accepted at an edge at
+which the logic behind a port is being reset. A beat accepted at the first or
+second edge after the fall is lost with the rest of the block's state, and the
+sequencer sends it again.
 
 For example, with ``kv_rst_n`` falling between edges 0 and 1 and rising between
 edges 4 and 5, beats can still be accepted at edges 1 and 2, the registers

@@ -32,11 +32,14 @@ report_kvms_slack $reports/route_global_slack.rpt "after the taps are balanced"
 # Repair aims above the stage's margin by an allowance for the route after it,
 # on which the stage is judged: between the stock wires that repair is timed
 # on and that route, the worst path moved by -10.9 ps in run release-1.2
-# (-56.7 to -67.6 ps) and by -1.1 ps in a trial with one more setup repair
-# on the same tree (+10.1 to +9.0 ps). On that tree, the first setup repair
-# stopped at -52.4 ps when aiming at 10 or 15 ps, and reached +5.1 ps when
-# aiming at 20 ps.
-set route_repair_allowance 10
+# (-56.7 to -67.6 ps), by -1.1 ps in a trial with one more setup repair on
+# the same tree (+10.1 to +9.0 ps), and by -9.0 ps in run top-signoff-10. With
+# the top's wires kept off the banks (bank_clear_layers in settings.tcl) it
+# moved by -28.2 ps in run top-signoff-13 (+20.1 to -8.1 ps, on
+# desc_valid to u_desc_if.ready), so the allowance covers that. On the tree
+# of release 1.2, the first setup repair stopped at -52.4 ps when aiming at
+# 10 or 15 ps, and reached +5.1 ps when aiming at 20 ps.
+set route_repair_allowance 30
 set route_repair_target [expr {$route_setup_margin + $route_repair_allowance}]
 repair_design_all_modes -slew_margin $slew_margin -max_wire_length $max_wire_length
 repair_timing -setup -setup_margin $route_repair_target -repair_tns 100

@@ -59,9 +59,13 @@ the other ten figures are within 2%. The top's wires now stay off the banks
 (``bank_clear_layers`` in ``flow/kvms/settings.tcl``), and M5's and M7's
 estimates are the fit over the nets that stay off them in the final route
 of run ``top-signoff-10``, the last whose wires ran over the banks' south
-edge (``flow/kvms/rc.tcl``). No route of the top under that rule has been
-extracted yet. The fits of that final route, in fF/um with their 5th to
-95th percentile:
+edge (``flow/kvms/rc.tcl``). On the first route under that rule to be
+extracted, the route stage of run ``top-signoff-14`` before its ECO rounds,
+no signal net has wire over a bank; there the estimates stand at -1% on M7,
+-26% on M5 (0.1207 against 0.1622 fF/um) and -11% on M3 (0.1414 against
+0.1588), and the other figures within 4% (``runs/top-signoff-14.rst``).
+The fits of run ``top-signoff-10``'s final route, in fF/um with their 5th
+to 95th percentile:
 
 ===== ======================== ======================== ========================
 Layer all nets (19,351)        off the banks (18,939)   over the banks (412)

@@ -44,6 +44,10 @@ bank-signoff-9   kvms_bank rebuilt from empty, PASS +8.7 ps   0         +11.6 ps
 top-signoff-10   kvms      final, sign-off stopped  +25.7 ps  0         +11.8 ps 0         0 markers 187,096        b41bb91
 top-signoff-11   kvms      global route (stopped)   +20.1 ps  0         -5.9 ps  0                   187,096        ca009ba
 top-signoff-12   kvms      tree, taps (stopped)     +36.1 ps  0         +5.0 ps                       187,096        616907d
+bank-signoff-10  kvms_bank rebuilt from empty, PASS +8.7 ps   0         +11.6 ps 0         0 judged  16,595         4bd683b
+top-signoff-13   kvms      global route (stopped)   -8.1 ps   -8.1 ps   -3.6 ps  0                   187,096        4bd683b
+bank-signoff-11  kvms_bank rebuilt from empty, PASS +8.7 ps   0         +11.6 ps 0         0 judged  16,595         94b09f6
+top-signoff-14   kvms      first ECO round          -24.2 ps  -24.2 ps  +8.2 ps  0         0 markers 187,096        94b09f6
 ================ ========= ======================== ========= ========= ======== ========= ========= ============== =======
 
 Records: ``trial-synthesis.rst``, ``top-place.rst``, ``bank-route.rst``,
@@ -69,7 +73,15 @@ extraction) and ``top-signoff-11.rst`` (runs ``top-signoff-11`` and
 ``top-signoff-12``: the top with its wires kept off the banks, stopped in
 its global-route stage, where its row gives the stage's repair before its
 last route, and built again from its floorplan with M5's and M7's
-estimates fitted to the final route).
+estimates fitted to the final route) and ``top-signoff-13.rst`` (runs
+``bank-signoff-10`` and ``top-signoff-13``: commit 4bd683b, whose flow is
+616907d's, from an empty build folder on a new machine, the bank signed
+off, the top stopped in its route stage when the machine was shut down,
+its row giving the global-route stage's final figures) and
+``top-signoff-14.rst`` (runs ``bank-signoff-11`` and ``top-signoff-14``:
+``make signoff`` at commit 94b09f6 from an empty build folder, the bank
+signed off, the top's first route under the rule to be extracted, with
+its layer fit; the row gives the last extraction the run reached).
 ``bank-place`` is the placement stage of ``bank-route`` (its record gives the
 placed figures). Pictures: ``kvms_bank_placed.png``, ``kvms_bank_routed.png``,
 ``kvms_placed.png``, ``kvms_congestion.png``, ``kvms_routed.png`` and

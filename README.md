@@ -28,8 +28,9 @@ fails. The figures below come from the release run `release-1.3` of commit
 again from synthesis, and the bank's build, whose inputs have not changed
 since run `release-1.1`, was kept and signed off again.
 
-The head of main differs from release 1.3 in the top's flow only, in two
-changes, and no layout of the top has been finished with both:
+The head of main differs from release 1.3 in the top's flow only, in three
+changes, and no layout of the top has been finished with them. The last
+finished layout is release 1.3's (commit 89cdd1a).
 
 - the last ECO round's detailed route (commit b41bb91; see
   `flow/kvms/README.rst`): where the router stops with DRT-1231 (a pin
@@ -46,9 +47,21 @@ changes, and no layout of the top has been finished with both:
 - the top's routing (commits ca009ba and 616907d): the top's wires stay off
   the banks, and M5's and M7's capacitance estimates are the fit over the
   nets of run `top-signoff-10`'s final route that stay off them
-  ([doc/correlation.rst](doc/correlation.rst)). Run `top-signoff-12` of
-  commit 616907d was stopped in its taps stage
-  ([runs/top-signoff-11.rst](runs/top-signoff-11.rst)).
+  ([doc/correlation.rst](doc/correlation.rst)).
+- the top's global-route repair aims 30 ps above the stage's margin
+  (commit 94b09f6).
+
+Run `top-signoff-14` is `make signoff` at commit 94b09f6 from an empty
+build folder ([runs/top-signoff-14.rst](runs/top-signoff-14.rst)). Its
+bank signed off (SIGNOFF PASS, 29 passed: setup +8.7 ps at SS, hold
++11.6 ps at FF, as in runs `bank-signoff-8` to `bank-signoff-10`). Its top, under the head's routing rule, costs two figures
+that release 1.3 met: the global-route stage read +8.3 ps after its repair,
+under its margin of 10 ps, and the route stage's extraction read -62.7 ps,
+71.0 ps from it, against 30. On that extraction no top wire runs over a
+bank, and M7's capacitance estimate stands within 2% of the fit, but M5's
+stands 26% under it (0.1207 against 0.1622 fF/um) and M3's 11% (0.1414
+against 0.1588).
+The top was in its second ECO round when this was written.
 
 Every figure below is release 1.3's.
 
@@ -63,7 +76,7 @@ Every figure below is release 1.3's.
   16.7 ps from its global route (within 30).
 
 Open, each in `signoff/pending` with its best figure and cause, except the
-last two:
+last three:
 
 - ir at the top as the command models a hardened block: 7.35% on VDD at one
   node of `u_bank7` against 2.25%. The command adds each bank's current at
@@ -79,8 +92,10 @@ last two:
   the strip, and the fit, with one value a layer, answers on M7, on which
   those nets climb, so M7's fitted value moved with each route's share over
   the banks. The head keeps the top's wires off the banks and fits M5 and
-  M7 to the nets that stay off them; no route under that rule has been
-  extracted yet, so what it reaches is not known.
+  M7 to the nets of an earlier route that stay off them. On the route stage's
+  extraction of run `top-signoff-14`, the first route under that rule to be
+  extracted, M7 reads -1% and M5 -26%, M3 -11%, the other layers within 4%;
+  the final route, which check-targets judges, has not been reached.
 - the bank's tree and ECO stages do not repair setup again after hold
   repair, as the top's stages and the bank's global-route stage do (see
   `flow/README.rst`). In the bank's build its hold repairs left setup at
@@ -88,10 +103,14 @@ last two:
   rounds (whose setup repair aims at 5 ps), so no stage missed its margin;
   the guard was not added there, since it would rebuild the bank from its
   tree and the top after it.
+- the stage figures of the head's flow: in run `top-signoff-14` the top's
+  global-route stage read +8.3 ps after its repair (margin 10 ps), and its
+  route stage's extraction stood 71.0 ps from that (figure 30 ps), where
+  release 1.3 read +12.3 ps and 16.7 ps.
 - no run of `make signoff` at the head has ended: the top has no finished
-  layout under the head's routing rule. `make signoff` exits non-zero
-  while the top's layer RC item above fails, since `check-targets` is one
-  of its checks.
+  layout under the head's routing rule with a sign-off verdict. `make
+  signoff` exits non-zero while the top's layer RC item above fails, since
+  `check-targets` is one of its checks.
 
 The RTL was frozen at commit 116d285 and changed three times since, each
 time in top-level units only, for findings of the design review shown by

@@ -10,7 +10,9 @@ With --blocks off it fits only the nets with no wire reaching more than
 0.5 um inside a block instance (a bank, at the top), and with --blocks on
 only the nets with such a wire, and it reports how many nets it left out:
 wires over a block have other neighbours, and other capacitance, than those
-off it.
+off it. Where no net has such a wire (the top keeps its wires off the
+banks), --blocks on writes that count and no fit, since there is no row to
+fit.
 
 Run under openroad -python: --db ROUTED.odb --spef LEVEL_SS.spef --out FILE.
 It fails when it cannot read the inputs or fit the layers.
@@ -66,6 +68,8 @@ def main():
     parser.add_argument("--blocks", choices=("all", "off", "on"), default="all",
                         help="fit all nets, or only those with no wire (off) or with wire (on) over a block instance")
     args = parser.parse_args()
+    if not os.path.isfile(args.spef):
+        raise SystemExit(f"layer_fit_interval: no SPEF {args.spef}")
 
     db = odb.dbDatabase.create()
     odb.read_db(db, args.db)
@@ -81,6 +85,12 @@ def main():
             name: value for name, value in every(blk, layers).items() if keep(name)}
         scope = (f"nets {'off' if args.blocks == 'off' else 'over'} the blocks "
                  f"({len(over)} signal nets have wire over a block)")
+        if args.blocks == "on" and not over:
+            text = f"layer_fit_interval: {args.db} against {args.spef}, {scope}, 0 nets, no fit\n"
+            with open(args.out, "w") as handle:
+                handle.write(text)
+            sys.stdout.write(text)
+            return
     fitted, rows, caps, resistances = check_targets.fit_rows(block, args.spef)
     wires = numpy.array(rows)
     values = {"C": (wires[:, :-1], numpy.array(caps)), "R": (wires, numpy.array(resistances))}

@@ -59,11 +59,14 @@ the other ten figures are within 2%. The top's wires now stay off the banks
 (``bank_clear_layers`` in ``flow/kvms/settings.tcl``), and M5's and M7's
 estimates are the fit over the nets that stay off them in the final route
 of run ``top-signoff-10``, the last whose wires ran over the banks' south
-edge (``flow/kvms/rc.tcl``). On the first route under that rule to be
-extracted, the route stage of run ``top-signoff-14`` before its ECO rounds,
-no signal net has wire over a bank; there the estimates stand at -1% on M7,
--26% on M5 (0.1207 against 0.1622 fF/um) and -11% on M3 (0.1414 against
-0.1588), and the other figures within 4% (``runs/top-signoff-14.rst``).
+edge (``flow/kvms/rc.tcl``). In run ``top-signoff-14``, the first layout
+under that rule, no signal net has wire over a bank. On its final route,
+which ``make check-targets`` judges, the estimates stand at -10% on M7's
+capacitance, +14% on M7's resistance, -12% on M5's capacitance (0.1207
+against 0.138 fF/um) and -7% on M3's, and the other figures within 1%, so
+the item still fails. On its route stage's extraction, before the ECO
+rounds, they stood at -1% on M7, -26% on M5 (against 0.1622) and -11% on
+M3 (``runs/top-signoff-14.rst``).
 The fits of run ``top-signoff-10``'s final route, in fF/um with their 5th
 to 95th percentile:
 

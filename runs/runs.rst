@@ -47,7 +47,7 @@ top-signoff-12   kvms      tree, taps (stopped)     +36.1 ps  0         +5.0 ps 
 bank-signoff-10  kvms_bank rebuilt from empty, PASS +8.7 ps   0         +11.6 ps 0         0 judged  16,595         4bd683b
 top-signoff-13   kvms      global route (stopped)   -8.1 ps   -8.1 ps   -3.6 ps  0                   187,096        4bd683b
 bank-signoff-11  kvms_bank rebuilt from empty, PASS +8.7 ps   0         +11.6 ps 0         0 judged  16,595         94b09f6
-top-signoff-14   kvms      first ECO round          -24.2 ps  -24.2 ps  +8.2 ps  0         0 markers 187,096        94b09f6
+top-signoff-14   kvms      rebuilt, OPEN (ir tool)  +25.6 ps  0         +10.1 ps 0         0 judged  187,096        94b09f6
 ================ ========= ======================== ========= ========= ======== ========= ========= ============== =======
 
 Records: ``trial-synthesis.rst``, ``top-place.rst``, ``bank-route.rst``,
@@ -80,12 +80,15 @@ off, the top stopped in its route stage when the machine was shut down,
 its row giving the global-route stage's final figures) and
 ``top-signoff-14.rst`` (runs ``bank-signoff-11`` and ``top-signoff-14``:
 ``make signoff`` at commit 94b09f6 from an empty build folder, the bank
-signed off, the top's first route under the rule to be extracted, with
-its layer fit; the row gives the last extraction the run reached).
+signed off, the top's first layout under the rule, to its final stage,
+``make check-targets`` and its sign-off run; the row gives the final
+stage's own extraction).
 ``bank-place`` is the placement stage of ``bank-route`` (its record gives the
 placed figures). Pictures: ``kvms_bank_placed.png``, ``kvms_bank_routed.png``,
 ``kvms_placed.png``, ``kvms_congestion.png``, ``kvms_routed.png`` and
 ``kvms_routed_strip.png`` (the strip at the arbiter, 60 by 16.8 um), the
 top's of run ``release-1.3`` (its placed picture equal to run
 ``release-1.2``'s) and the bank's of its build in run ``release-1.1``, which
-runs ``release-1.2`` and ``release-1.3`` kept.
+runs ``release-1.2`` and ``release-1.3`` kept; ``kvms_routed_top-signoff-14.png``
+and ``kvms_congestion_top-signoff-14.png`` are the top's of run
+``top-signoff-14``, whose wires stay off the banks.

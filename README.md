@@ -28,9 +28,9 @@ fails. The figures below come from the release run `release-1.3` of commit
 again from synthesis, and the bank's build, whose inputs have not changed
 since run `release-1.1`, was kept and signed off again.
 
-The head of main differs from release 1.3 in the top's flow only, in three
-changes, and no layout of the top has been finished with them. The last
-finished layout is release 1.3's (commit 89cdd1a).
+The head of main differs from release 1.3 in the top's flow, in three
+changes, and in the `--blocks on` report of `scripts/layer_fit_interval.py`
+(commit 1bdc1ed):
 
 - the last ECO round's detailed route (commit b41bb91; see
   `flow/kvms/README.rst`): where the router stops with DRT-1231 (a pin
@@ -51,17 +51,29 @@ finished layout is release 1.3's (commit 89cdd1a).
 - the top's global-route repair aims 30 ps above the stage's margin
   (commit 94b09f6).
 
-Run `top-signoff-14` is `make signoff` at commit 94b09f6 from an empty
-build folder ([runs/top-signoff-14.rst](runs/top-signoff-14.rst)). Its
-bank signed off (SIGNOFF PASS, 29 passed: setup +8.7 ps at SS, hold
-+11.6 ps at FF, as in runs `bank-signoff-8` to `bank-signoff-10`). Its top, under the head's routing rule, costs two figures
-that release 1.3 met: the global-route stage read +8.3 ps after its repair,
-under its margin of 10 ps, and the route stage's extraction read -62.7 ps,
-71.0 ps from it, against 30. On that extraction no top wire runs over a
-bank, and M7's capacitance estimate stands within 2% of the fit, but M5's
-stands 26% under it (0.1207 against 0.1622 fF/um) and M3's 11% (0.1414
-against 0.1588).
-The top was in its second ECO round when this was written.
+Run `top-signoff-14`, `make signoff` at commit 94b09f6 from an empty build
+folder ([runs/top-signoff-14.rst](runs/top-signoff-14.rst)), is the last
+finished layout of both levels; its flow is the head's. Release 1.3 stays
+the delivered layout, since the new top misses a stage margin that release
+1.3 met. In run `top-signoff-14`:
+
+- `kvms_bank`: **SIGNOFF PASS**, 29 checks passed: setup +8.7 ps at SS,
+  hold +11.6 ps at FF.
+- `kvms`: **SIGNOFF OPEN**, 29 checks passed, drc among them; the one open
+  item is ir, the `tool:` row (below), which read 7.3524% and 6.7899%
+  again. Setup +25.6 ps at SS, hold +10.1 ps at FF, on about 1,023,000 um of
+  wire; the last ECO round routed on its first attempt, with no DRT-1231.
+- `make signoff` ended with exit 2 at 16:21, where `check-targets` fails on two items of
+  the top, its global-route stage margin (+8.3 ps after repair, margin
+  10 ps) and its layer RC (M7 C -10%, M5 C -12%, M7 R +14%, M3 C -7%, the
+  others within 1%). The top's extraction stands 17.3 ps from its global
+  route (within 30). The other own checks pass: scan shift through all 20
+  chains of the routed top, no unknown control output after reset, flat
+  timing of both levels (func: setup +8.7 ps at SS, hold +10.1 ps at FF;
+  shift: setup +5.47 ns), the bank's abstract within 2 ps of the flat bank
+  at every port, `make check-ir-top` (1.454% on VDD, 1.347% on VSS, 0.851%
+  at the top's cells) and `test-access-point-nets`, and each check's
+  failing input fails.
 
 Every figure below is release 1.3's.
 
@@ -95,7 +107,12 @@ last three:
   M7 to the nets of an earlier route that stay off them. On the route stage's
   extraction of run `top-signoff-14`, the first route under that rule to be
   extracted, M7 reads -1% and M5 -26%, M3 -11%, the other layers within 4%;
-  the final route, which check-targets judges, has not been reached.
+  on that run's final route, which check-targets judges, M7 C reads -10%
+  (within the -11% stated before) but M5 C -12% and M7 R +14% (M3 C -7%,
+  the others within 1%). M5's fit moved 15% between the route stage and the
+  final route of the one placement (0.1622 to 0.1376 fF/um), so an estimate
+  fitted to one route does not hold on the next; M7 carries 0.7% of the
+  top's wire.
 - the bank's tree and ECO stages do not repair setup again after hold
   repair, as the top's stages and the bank's global-route stage do (see
   `flow/README.rst`). In the bank's build its hold repairs left setup at
@@ -103,14 +120,11 @@ last three:
   rounds (whose setup repair aims at 5 ps), so no stage missed its margin;
   the guard was not added there, since it would rebuild the bank from its
   tree and the top after it.
-- the stage figures of the head's flow: in run `top-signoff-14` the top's
-  global-route stage read +8.3 ps after its repair (margin 10 ps), and its
-  route stage's extraction stood 71.0 ps from that (figure 30 ps), where
-  release 1.3 read +12.3 ps and 16.7 ps.
-- no run of `make signoff` at the head has ended: the top has no finished
-  layout under the head's routing rule with a sign-off verdict. `make
-  signoff` exits non-zero while the top's layer RC item above fails, since
-  `check-targets` is one of its checks.
+- the top's global-route stage margin under the head's flow: in run
+  `top-signoff-14` the stage read +8.3 ps after its repair (margin 10 ps),
+  where release 1.3 read +12.3 ps.
+- `make signoff` at the head exits non-zero while `check-targets` fails
+  on the top's layer RC and stage margin above (run `top-signoff-14`).
 
 The RTL was frozen at commit 116d285 and changed three times since, each
 time in top-level units only, for findings of the design review shown by

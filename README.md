@@ -88,7 +88,7 @@ Every figure below is release 1.3's.
   16.7 ps from its global route (within 30).
 
 Open, each in `signoff/pending` with its best figure and cause, except the
-last three:
+last two:
 
 - ir at the top as the command models a hardened block: 7.35% on VDD at one
   node of `u_bank7` against 2.25%. The command adds each bank's current at
@@ -113,6 +113,12 @@ last three:
   final route of the one placement (0.1622 to 0.1376 fF/um), so an estimate
   fitted to one route does not hold on the next; M7 carries 0.7% of the
   top's wire.
+- the top's global-route stage margin under the head's flow: in run
+  `top-signoff-14` the stage read +8.3 ps after its repair (margin 10 ps),
+  where release 1.3 read +12.3 ps. With the top's wires off the banks, the
+  route by resistance after the repair moved the worst path by -31.8 ps
+  from the repair's +40.1 ps (-28.2 ps from +20.1 ps in run
+  `top-signoff-13`), so aiming higher does not cover the move.
 - the bank's tree and ECO stages do not repair setup again after hold
   repair, as the top's stages and the bank's global-route stage do (see
   `flow/README.rst`). In the bank's build its hold repairs left setup at
@@ -120,9 +126,6 @@ last three:
   rounds (whose setup repair aims at 5 ps), so no stage missed its margin;
   the guard was not added there, since it would rebuild the bank from its
   tree and the top after it.
-- the top's global-route stage margin under the head's flow: in run
-  `top-signoff-14` the stage read +8.3 ps after its repair (margin 10 ps),
-  where release 1.3 read +12.3 ps.
 - `make signoff` at the head exits non-zero while `check-targets` fails
   on the top's layer RC and stage margin above (run `top-signoff-14`).
 

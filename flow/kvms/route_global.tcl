@@ -36,10 +36,16 @@ report_kvms_slack $reports/route_global_slack.rpt "after the taps are balanced"
 # the same tree (+10.1 to +9.0 ps), and by -9.0 ps in run top-signoff-10. With
 # the top's wires kept off the banks (bank_clear_layers in settings.tcl) it
 # moved by -28.2 ps in run top-signoff-13 (+20.1 to -8.1 ps, on
-# desc_valid to u_desc_if.ready), so the allowance covers that. On the tree
+# desc_valid to u_desc_if.ready), and by -31.8 ps in run top-signoff-14,
+# which aimed 30 ps above the margin (+40.1 to +8.3 ps): aiming 20 ps
+# higher there gained 16.4 ps after the route by resistance. The allowance
+# of 40 ps covers that run's shortfall of 1.7 ps at that rate with 6 ps to
+# spare. The stock wires carry more of their length on M3 and M5 than that
+# route, so the M3 and M5 capacitance of flow/kvms/rc.tcl, raised to the
+# fit of the rule's own route, brings the two routes' timing closer. On the tree
 # of release 1.2, the first setup repair stopped at -52.4 ps when aiming at
 # 10 or 15 ps, and reached +5.1 ps when aiming at 20 ps.
-set route_repair_allowance 30
+set route_repair_allowance 40
 set route_repair_target [expr {$route_setup_margin + $route_repair_allowance}]
 repair_design_all_modes -slew_margin $slew_margin -max_wire_length $max_wire_length
 repair_timing -setup -setup_margin $route_repair_target -repair_tns 100

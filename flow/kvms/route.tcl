@@ -23,7 +23,8 @@ check_placement
 # route, so every net is routed once more here, and the taps and slack are
 # reported on these wires, which the detailed router follows.
 route_capacity
-global_route -congestion_report_file $reports/route_congestion.rpt -verbose {*}$global_route_args
+global_route -congestion_report_file $reports/route_congestion.rpt -verbose {*}$global_route_args \
+  -congestion_iterations $route_congestion_iterations
 estimate_parasitics -global_routing
 file delete $reports/detailed_route_clock.rpt $reports/detailed_route_slack.rpt
 report_kvms_clock $reports/detailed_route_clock.rpt "global route before the detailed route"

@@ -18,7 +18,8 @@ route_capacity
 # router keeps more of that route than the option. Repair therefore works on
 # the slower stock wires, and the route after it assigns layers by
 # resistance.
-global_route -congestion_report_file $reports/route_global_congestion.rpt -verbose
+global_route -congestion_report_file $reports/route_global_congestion.rpt -verbose \
+  -congestion_iterations $route_congestion_iterations
 
 estimate_parasitics -global_routing
 report_kvms_clock $reports/route_global_clock.rpt "after the taps are balanced"
@@ -93,7 +94,8 @@ foreach round {1 2} {
 }
 detailed_placement
 check_placement
-global_route -congestion_report_file $reports/route_global_congestion.rpt -verbose {*}$global_route_args
+global_route -congestion_report_file $reports/route_global_congestion.rpt -verbose {*}$global_route_args \
+  -congestion_iterations $route_congestion_iterations
 resistance_aware_off
 global_connect
 

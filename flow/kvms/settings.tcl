@@ -161,4 +161,15 @@ set bank_clear_layers {M6 M7}
 # nets that repair changes are routed by the stock assignment until the
 # stage's next full route.
 set global_route_args {-resistance_aware}
+# A full route that keeps any overflow after its extra iterations stops its
+# stage (GRT-0116). In run top-signoff-15 the taps stage's route ended with
+# an overflow of 2, at one M4 edge, after the router's default of 50 extra
+# iterations, where run top-signoff-14's, under the layer estimates before,
+# converged after 41. The full routes of the global-route and route stages,
+# which the detailed router follows, may take up to 100. In the router's
+# source the limit enters its loop only as the loop's bound and at its last
+# iteration, so a route that converges before 50 is unchanged by it. The taps stage's route only serves to set the
+# taps' chains, and the global-route stage routes every net again from
+# scratch, so it keeps the default and accepts what overflow is left.
+set route_congestion_iterations 100
 set route_iterations 30

@@ -10,7 +10,10 @@ set dbu [$block getDbUnitsPerMicron]
 set delay_master [[ord::get_db] findMaster [lindex $tech(cts_buffers) 0]]
 
 route_capacity
-global_route -congestion_report_file $reports/route_global_congestion.rpt -verbose {*}$global_route_args
+# Overflow may stay on this route (see route_congestion_iterations in
+# settings.tcl).
+global_route -congestion_report_file $reports/route_global_congestion.rpt -verbose {*}$global_route_args \
+  -allow_congestion
 resistance_aware_off
 
 estimate_parasitics -global_routing

@@ -56,17 +56,18 @@ The top's figures above are release 1.3's, whose wires could run over the
 banks. Its M7 capacitance misses at -21% and stays open, with -11% (runs
 ``release-1.0`` and ``release-1.2``) as its best figure; M5 reads -8% and
 the other ten figures are within 2%. The top's wires now stay off the banks
-(``bank_clear_layers`` in ``flow/kvms/settings.tcl``), and M5's and M7's
-estimates are the fit over the nets that stay off them in the final route
-of run ``top-signoff-10``, the last whose wires ran over the banks' south
-edge (``flow/kvms/rc.tcl``). In run ``top-signoff-14``, the first layout
-under that rule, no signal net has wire over a bank. On its final route,
-which ``make check-targets`` judges, the estimates stand at -10% on M7's
-capacitance, +14% on M7's resistance, -12% on M5's capacitance (0.1207
-against 0.138 fF/um) and -7% on M3's, and the other figures within 1%, so
-the item still fails. On its route stage's extraction, before the ECO
-rounds, they stood at -1% on M7, -26% on M5 (against 0.1622) and -11% on
-M3 (``runs/top-signoff-14.rst``).
+(``bank_clear_layers`` in ``flow/kvms/settings.tcl``). In run
+``top-signoff-14``, the first layout under that rule, no signal net has
+wire over a bank. On its final route, which ``make check-targets`` judges,
+the estimates of that run, with M5 and M7 fitted to the nets off the banks
+in run ``top-signoff-10``'s final route, stood at -10% on M7's capacitance,
++14% on M7's resistance, -12% on M5's capacitance (0.1207 against 0.138
+fF/um) and -7% on M3's, and the other figures within 1%, so the item
+failed. On its route stage's extraction, before the ECO rounds, they stood
+at -1% on M7, -26% on M5 (against 0.1622) and -11% on M3
+(``runs/top-signoff-14.rst``). The estimates of M3's and M5's capacitance
+and M7's resistance and capacitance are now that final route's fit
+(``flow/kvms/rc.tcl``); no route made with them has been extracted yet.
 The fits of run ``top-signoff-10``'s final route, in fF/um with their 5th
 to 95th percentile:
 

@@ -48,6 +48,9 @@ bank-signoff-10  kvms_bank rebuilt from empty, PASS +8.7 ps   0         +11.6 ps
 top-signoff-13   kvms      global route (stopped)   -8.1 ps   -8.1 ps   -3.6 ps  0                   187,096        4bd683b
 bank-signoff-11  kvms_bank rebuilt from empty, PASS +8.7 ps   0         +11.6 ps 0         0 judged  16,595         94b09f6
 top-signoff-14   kvms      rebuilt, OPEN (ir tool)  +25.6 ps  0         +10.1 ps 0         0 judged  187,096        94b09f6
+bank-signoff-12  kvms_bank rebuilt from empty, PASS +8.7 ps   0         +11.6 ps 0         0 judged  16,595         dd72b27
+top-signoff-15   kvms      tree, taps (GRT-0116)    +36.1 ps  0         +5.0 ps  2                   187,096        dd72b27
+top-signoff-16   kvms      global route (stopped)   +41.9 ps  0         -11.1 ps 0                   187,096        ab32648
 ================ ========= ======================== ========= ========= ======== ========= ========= ============== =======
 
 Records: ``trial-synthesis.rst``, ``top-place.rst``, ``bank-route.rst``,
@@ -82,7 +85,14 @@ its row giving the global-route stage's final figures) and
 ``make signoff`` at commit 94b09f6 from an empty build folder, the bank
 signed off, the top's first layout under the rule, to its final stage,
 ``make check-targets`` and its sign-off run; the row gives the final
-stage's own extraction).
+stage's own extraction) and ``top-signoff-15.rst`` (runs
+``bank-signoff-12``, ``top-signoff-15`` and ``top-signoff-16``: ``make
+signoff`` at commit dd72b27 from an empty build folder, the bank signed
+off, the top stopped in its taps stage by GRT-0116, whose row gives the
+tree's figures and the route's overflow; then ``make signoff`` at commit
+ab32648 on the same build folder, the bank kept, the top built again from
+its floorplan and stopped in its route stage, whose row gives the
+global-route stage's final figures).
 ``bank-place`` is the placement stage of ``bank-route`` (its record gives the
 placed figures). Pictures: ``kvms_bank_placed.png``, ``kvms_bank_routed.png``,
 ``kvms_placed.png``, ``kvms_congestion.png``, ``kvms_routed.png`` and

@@ -28,9 +28,9 @@ fails. The figures below come from the release run `release-1.3` of commit
 again from synthesis, and the bank's build, whose inputs have not changed
 since run `release-1.1`, was kept and signed off again.
 
-The head of main differs from release 1.3 in the top's flow, in three
-changes, and in the `--blocks on` report of `scripts/layer_fit_interval.py`
-(commit 1bdc1ed):
+The head of main differs from release 1.3 in the top's flow, in the
+changes below, and in the `--blocks on` report of
+`scripts/layer_fit_interval.py` (commit 1bdc1ed):
 
 - the last ECO round's detailed route (commit b41bb91; see
   `flow/kvms/README.rst`): where the router stops with DRT-1231 (a pin
@@ -39,23 +39,25 @@ changes, and in the `--blocks on` report of `scripts/layer_fit_interval.py`
   again. In run `top-signoff-10` (the flow of b41bb91,
   [runs/top-signoff-10.rst](runs/top-signoff-10.rst)) the router stopped so
   twice, first at `core1_data[41]$_DFF_P_/SE`, and the round ended on its
-  third attempt with 0 markers. That top reached its final stage (setup
-  +25.7 ps at SS, hold +11.8 ps at FF, on its own extraction); its sign-off
-  run passed every item it finished except ir (the `tool:` row below) and
-  was stopped in its drc, and `make check-targets` failed on it on the
-  top's layer RC alone.
+  third attempt with 0 markers.
 - the top's routing (commits ca009ba and 616907d): the top's wires stay off
-  the banks, and M5's and M7's capacitance estimates are the fit over the
-  nets of run `top-signoff-10`'s final route that stay off them
-  ([doc/correlation.rst](doc/correlation.rst)).
-- the top's global-route repair aims 30 ps above the stage's margin
-  (commit 94b09f6).
+  the banks ([doc/correlation.rst](doc/correlation.rst)).
+- the top's layer estimates (commit dd72b27): M3's and M5's capacitance and
+  M7's resistance and capacitance are the fit over the final route of run
+  `top-signoff-14`, the first whose wires stayed off the banks.
+- the top's global-route repair aims 40 ps above the stage's margin
+  (commits 94b09f6 and dd72b27).
+- the top's global routes (commit ab32648): the taps stage's route keeps
+  what overflow the router leaves, and the full routes of the global-route
+  and route stages may take 100 extra iterations.
 
 Run `top-signoff-14`, `make signoff` at commit 94b09f6 from an empty build
 folder ([runs/top-signoff-14.rst](runs/top-signoff-14.rst)), is the last
-finished layout of both levels; its flow is the head's. Release 1.3 stays
-the delivered layout, since the new top misses a stage margin that release
-1.3 met. In run `top-signoff-14`:
+finished layout of both levels; the head's flow differs from its flow in
+the layer estimates, the repair's aim (30 ps there) and the global routes'
+iterations, and no layout of the head's flow has finished (runs `top-signoff-15` and `top-signoff-16`,
+[runs/top-signoff-15.rst](runs/top-signoff-15.rst), below). Release 1.3
+stays the delivered layout. In run `top-signoff-14`:
 
 - `kvms_bank`: **SIGNOFF PASS**, 29 checks passed: setup +8.7 ps at SS,
   hold +11.6 ps at FF.
@@ -63,7 +65,7 @@ the delivered layout, since the new top misses a stage margin that release
   item is ir, the `tool:` row (below), which read 7.3524% and 6.7899%
   again. Setup +25.6 ps at SS, hold +10.1 ps at FF, on about 1,023,000 um of
   wire; the last ECO round routed on its first attempt, with no DRT-1231.
-- `make signoff` ended with exit 2 at 16:21, where `check-targets` fails on two items of
+- `make signoff` ended with exit 2, where `check-targets` fails on two items of
   the top, its global-route stage margin (+8.3 ps after repair, margin
   10 ps) and its layer RC (M7 C -10%, M5 C -12%, M7 R +14%, M3 C -7%, the
   others within 1%). The top's extraction stands 17.3 ps from its global
@@ -110,15 +112,19 @@ last two:
   on that run's final route, which check-targets judges, M7 C reads -10%
   (within the -11% stated before) but M5 C -12% and M7 R +14% (M3 C -7%,
   the others within 1%). M5's fit moved 15% between the route stage and the
-  final route of the one placement (0.1622 to 0.1376 fF/um), so an estimate
-  fitted to one route does not hold on the next; M7 carries 0.7% of the
-  top's wire.
+  final route of the one placement (0.1622 to 0.1376 fF/um); M7 carries
+  0.7% of the top's wire. The head sets M3, M5 and M7 to that final route's
+  fit; no route made with those estimates has been extracted yet.
 - the top's global-route stage margin under the head's flow: in run
   `top-signoff-14` the stage read +8.3 ps after its repair (margin 10 ps),
   where release 1.3 read +12.3 ps. With the top's wires off the banks, the
   route by resistance after the repair moved the worst path by -31.8 ps
   from the repair's +40.1 ps (-28.2 ps from +20.1 ps in run
-  `top-signoff-13`), so aiming higher does not cover the move.
+  `top-signoff-13`). The head's repair aims 40 ps above the margin, with
+  the new layer estimates; in run `top-signoff-16` (commit ab32648) the
+  stage read +41.9 ps after its repair, the route by resistance moving the
+  worst path by -8.2 ps, but that run did not reach its final layout, so
+  the item stays open until a finished layout meets it.
 - the bank's tree and ECO stages do not repair setup again after hold
   repair, as the top's stages and the bank's global-route stage do (see
   `flow/README.rst`). In the bank's build its hold repairs left setup at
@@ -126,8 +132,12 @@ last two:
   rounds (whose setup repair aims at 5 ps), so no stage missed its margin;
   the guard was not added there, since it would rebuild the bank from its
   tree and the top after it.
-- `make signoff` at the head exits non-zero while `check-targets` fails
-  on the top's layer RC and stage margin above (run `top-signoff-14`).
+- `make signoff` at the head has not run to its end: run `top-signoff-15`
+  stopped in the top's taps stage with GRT-0116 (overflow left after the
+  router's extra iterations), and run `top-signoff-16` (commit ab32648,
+  whose flow is the head's) was stopped in the top's route stage, after
+  its global-route stage had met its margin (+41.9 ps at SS after repair,
+  margin 10 ps).
 
 The RTL was frozen at commit 116d285 and changed three times since, each
 time in top-level units only, for findings of the design review shown by
